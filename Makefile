@@ -24,9 +24,9 @@ bench:
 
 include flow/flow.mk
 
-# mutants join the bench once it passes
+# coverage and mutants join the bench once it passes
 bench-ci:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants --out $(BUILD)/signoff/bench
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench
 
 # constraints and taps on the database that continuous integration placed
 early: ci-flow
@@ -35,5 +35,6 @@ early: ci-flow
 # continuous integration: model, vectors, bench and mutants, flow to global placement, floorplan targets, early sign-off
 ci: model cases-check bench-ci early
 
-signoff:
+# the whole sign-off on the flow's final database and GDS, both modes
+signoff: gds
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full

@@ -26,7 +26,7 @@ Each target builds the stages that it depends on.
    ``check-floorplan``  log only                the placed database against the floorplan
    ===================  ======================  =============================================
 
-``FLOW_THREADS`` (6 by default) is the thread count of every tool run, so
+``FLOW_THREADS`` (8 by default) is the thread count of every tool run, so
 that a run repeats.
 ``FLOW_OUT`` moves the build folder, and ``VERILOG_FILES`` replaces the file
 list of ``design.json``.
@@ -162,6 +162,83 @@ It writes ``place.rpt`` (slack, worst paths, area), ``place.txt`` (the
 summary figures, with the share of each threshold voltage),
 ``cell_usage.rpt`` and ``placed.png``.
 
+Scan stitching
+--------------
+
+The stitch stage orders the scan flops of each clock along a serpentine of
+3 um horizontal stripes, left to right and back, and cuts the order into
+seven chains on ``clk`` and one on ``hclk`` of nearly equal length.
+A chain that would end on a synchronizer's first stage takes the nearest
+plain flop of its own as its last stage instead, since a first stage may
+be metastable at the scan-out port.
+Each ``scan_in`` port gets a ``BUFx2`` ahead of its first flop, and the
+buffer that the netlist has on each ``scan_out`` port takes the chain's
+last QN in place of its tie cell.
+``scan_en`` and ``test_mode`` are held low by the mission SDC, which hides
+their fanout from repair, so the stage releases both before
+``repair_design`` buffers them.
+The stage writes ``scan_chains.txt``, one header line per chain and the
+flops in shift order, and ``stitch.txt`` with the lengths.
+
+Clock tree
+----------
+
+The macros' clock pins leave the root net before the tree is built,
+because the tree builder gives macros a branch of their own, clocked well
+ahead of the registers.
+``clock_tree_synthesis`` then builds both trees from ``BUFx4``, ``BUFx8``
+and ``BUFx12`` in LVT, with a ``BUFx12`` root, sink clustering and clock
+wires estimated on M5.
+Each macro clock pin joins the nearest leaf of the ungated ``clk`` tree, a
+tree buffer with no clock gate above it that drives only register clock
+pins.
+The SDC is read again with ``::clock_tree_built`` set, so that clocks are
+propagated and port budgets follow the tree, and ``scan_en`` is released
+so that shift paths get their hold buffers.
+Setup and hold are then repaired as in placement, in a session of its own
+that reads the tree's database.
+
+Routing
+-------
+
+Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
+0.25 capacity adjustment on every layer.
+``repair_design`` and setup and hold repair then run again on global-route
+parasitics, each followed by incremental global routing.
+Fill and decap cells go in before detailed routing, so that no decap is
+placed against a finished wire, and the database is saved as ``grt.odb``.
+Detailed routing runs to 64 iterations with a fixed seed.
+The kit's LEFs have no antenna rules, so ``check_antennas`` finds nothing,
+and the repair loop after routing stays idle unless it does.
+The routed database is written before extraction, which drops the
+router's patches, and the stage then reports timing on OpenRCX parasitics.
+
+ECO and finishing
+-----------------
+
+The ECO stage times the routed database on the routed stage's SPEF.
+When setup or hold is missed, it removes the fill, repairs setup and hold
+with no margin, legalizes only the new and resized cells, refills,
+destroys the wires of every net whose pins changed or moved and routes
+them again.
+Otherwise it passes the database on unchanged.
+The final stage writes ``final/cdeq_slice.odb``, its DEF and its netlist
+without fill.
+``make gds`` streams the DEF through the platform's KLayout script with
+the cell layouts of all three threshold voltages.
+The fake macros have no layout, so ``GDS_ALLOW_EMPTY`` lets them stand
+empty.
+
+Power sources
+-------------
+
+The DSP top places its supply pads on a 50 um pitch.
+``flow/power_sources.tcl`` reads the power grid and writes
+``signoff/power_sources.toml``, which feeds each rail at points 50 um
+apart along every M9 strap of that rail, centred on the strap.
+Sign-off adds 1.5 mW for each data bank and 2.5 mW for each coefficient
+store, whose views carry no power.
+
 Floorplan check
 ---------------
 
@@ -193,6 +270,72 @@ Floorplan check
 The check prints one line per item and a closing count, and exits with 1
 when an item fails.
 ``FLOW_CHECK_DB`` names another database to check.
+
+Threshold-voltage mix
+---------------------
+
+``make vt-mix`` counts the standard cells of the final database by the
+threshold voltage in the master name (``_R``, ``_L`` or ``_SL``).
+Two counts are kept.
+The first holds every standard-cell instance, with taps, fill, decap and
+tie cells.
+The second leaves out the cells without logic (LEF classes ``CORE
+WELLTAP``, ``CORE SPACER``, ``CORE ANTENNACELL`` and ``ENDCAP``) and keeps
+the tie cells.
+Macros are in neither, and both counts must meet both limits.
+
+.. table:: Threshold-voltage limits
+
+   =======  ==============
+   flavour  share of cells
+   =======  ==============
+   SLVT     at most 35%
+   RVT      at least 30%
+   LVT      no limit
+   =======  ==============
+
+A standard cell of any other flavour fails the check.
+The counts and shares are written to ``reports/vt_mix.txt`` under
+``FLOW_OUT``, and the script exits with 1 when a limit is missed.
+
+Clock insertion delay and skew
+------------------------------
+
+``make clock-report`` times the clock tree of the final database at SS, TT
+and FF, each corner in an OpenROAD session of its own, since several
+corners in one session mix their latencies.
+A session reads the corner's Liberty for the three flavours, the macros'
+typical Liberty and the mission SDC with ``::clock_tree_built`` set, so
+both clocks are propagated and carry the SDC's derates.
+A routed database is extracted with OpenRCX and the platform's rules.
+A placed one has its wires estimated from placement.
+
+The sinks are the clock pins of every flop and every macro clock pin
+(``rclk`` and ``wclk`` of each bank, ``clk`` of each store).
+Clock-gate cells are not sinks.
+The clock network is traced back from the sinks, and every driver in it
+must carry parasitics.
+The arrival of the rising clock edge at each sink is measured from the
+clock port with the late derate.
+The insertion delay of a clock is its latest arrival, and the skew is the
+latest minus the earliest arrival over its sinks.
+
+.. table:: Clock tree limits, each clock at each corner
+
+   ===============  ======
+   figure           limit
+   ===============  ======
+   insertion delay  350 ps
+   skew             80 ps
+   ===============  ======
+
+The check also fails when a sink has no arrival or more than one clock, a
+clock has no sink, a macro has no clock pin or a clock net driver has no
+parasitics.
+Each corner writes ``reports/clock_<corner>.txt`` with the pin counts,
+the figures, the five latest and five earliest pins of each clock and the
+verdicts.
+The target fails if any corner fails.
 
 Results
 -------

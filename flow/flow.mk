@@ -1,5 +1,5 @@
 FLOW_OUT ?= build/flow
-FLOW_THREADS ?= 6
+FLOW_THREADS ?= 8
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -23,13 +23,20 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RUN = mkdir -p $(FLOW_OUT)/logs && \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan pdn scan place check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds vt-mix clock-report check-floorplan ci-flow clean-flow
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
 pdn: $(FLOW_OUT)/pdn.odb
 scan: $(FLOW_OUT)/scan.odb
 place: $(FLOW_OUT)/placed.odb
+stitch: $(FLOW_OUT)/stitched.odb
+cts: $(FLOW_OUT)/cts.odb
+grt: $(FLOW_OUT)/grt.odb
+route: $(FLOW_OUT)/routed.odb
+eco: $(FLOW_OUT)/eco.odb
+final: $(FLOW_OUT)/final/cdeq_slice.odb
+gds: $(FLOW_OUT)/final/cdeq_slice.gds
 
 $(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk constraints/cdeq_slice_func.sdc
 	$(FLOW_ORFS) synth
@@ -48,6 +55,51 @@ $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/pdn.odb flow/scan.tcl flow/common.tcl
 $(FLOW_OUT)/placed.odb: $(FLOW_OUT)/scan.odb flow/place.tcl flow/common.tcl flow/picture.py \
 		constraints/cdeq_slice_func.sdc
 	$(call FLOW_RUN,place)
+
+FLOW_TIMED = flow/common.tcl flow/corners.tcl flow/cells.tcl flow/reports.tcl flow/repair.tcl constraints/cdeq_slice_func.sdc
+
+$(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/placed.odb flow/stitch.tcl $(FLOW_TIMED)
+	$(call FLOW_RUN,stitch)
+
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/stitched.odb flow/cts.tcl flow/cts_repair.tcl $(FLOW_TIMED)
+	$(call FLOW_RUN,cts)
+	$(call FLOW_RUN,cts_repair)
+
+$(FLOW_OUT)/grt.odb: $(FLOW_OUT)/cts.odb flow/grt.tcl $(FLOW_TIMED)
+	$(call FLOW_RUN,grt)
+
+$(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grt.odb flow/route.tcl $(FLOW_TIMED)
+	$(call FLOW_RUN,route)
+
+$(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl $(FLOW_TIMED)
+	$(call FLOW_RUN,eco)
+
+$(FLOW_OUT)/final/cdeq_slice.odb: $(FLOW_OUT)/eco.odb flow/final.tcl flow/common.tcl flow/cells.tcl flow/picture.py
+	$(call FLOW_RUN,final)
+	$(PYTHON_EXE) flow/picture.py $(FLOW_OUT)/final/cdeq_slice.def $(FLOW_OUT)/final/cdeq_slice.png
+
+# the platform's klayout script streams the final def with every flavour's
+# cell layouts; the fake macros have no layout, hence GDS_ALLOW_EMPTY
+$(FLOW_OUT)/final/cdeq_slice.gds: $(FLOW_OUT)/final/cdeq_slice.odb
+	mkdir -p $(FLOW_ORFS_RESULTS)
+	cp $(FLOW_OUT)/final/cdeq_slice.def $(FLOW_ORFS_RESULTS)/6_final.def
+	$(FLOW_ORFS) ASAP7_USE_VT="RVT LVT SLVT" do-gds
+	cp $(FLOW_ORFS_RESULTS)/6_final.gds $@
+
+# own checks of the final database
+FLOW_FINAL_DB = $(FLOW_OUT)/final/cdeq_slice.odb
+
+vt-mix: $(FLOW_FINAL_DB)
+	mkdir -p $(FLOW_OUT)/logs
+	FLOW_CHECK_DB=$(FLOW_FINAL_DB) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	  -log $(FLOW_OUT)/logs/vt_mix.log flow/vt_mix.tcl
+
+clock-report: $(FLOW_FINAL_DB)
+	mkdir -p $(FLOW_OUT)/logs
+	status=0; for corner in SS TT FF; do \
+	  CORNER=$$corner FLOW_CHECK_DB=$(FLOW_FINAL_DB) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	    -log $(FLOW_OUT)/logs/clock_report_$$corner.log flow/clock_report.tcl || status=1; \
+	done; exit $$status
 
 check-floorplan: $(FLOW_OUT)/placed.odb
 	$(call FLOW_RUN,check_floorplan)

@@ -1,10 +1,20 @@
-include = "signoff/cdeq_slice.limits.toml"
+include = ["signoff/cdeq_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# -D flow=FOLDER judges another run of the flow
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/synth.v"
-odb = "build/flow/final/cdeq_slice.odb"
-gds = "build/flow/final/cdeq_slice.gds"
+synth = "$flow/synth.v"
+odb = "$flow/final/cdeq_slice.odb"
+gds = "$flow/final/cdeq_slice.gds"
+
+# the IR analysis feeds each rail at the top's pads along the M9 straps, and
+# the macros' own power, which their views lack, is added per instance
+[power]
+macro_mw.fakeregfile_128x64 = 1.5
+macro_mw.fakeram_256x128 = 2.5
 
 [[macro]]
 name = "fakeregfile_128x64"
@@ -21,6 +31,53 @@ sdc = ["constraints/cdeq_slice_func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/cdeq_slice_shift.sdc"]
+
+# AHB-Lite subordinate inputs that the slice ignores
+[[allow]]
+what = "unread_input"
+names = ["hburst", "hmastlock", "hprot"]
+reason = "the slice answers every transfer as a single one and has no protection or lock, so burst, protection and lock are ignored, as the interface specification allows an AHB-Lite subordinate"
+
+# clock-domain crossings
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_ahb_if.u_main_copy.clear_stage", "u_main_reset.clear_stage"]
+modes = ["func"]
+reason = "rst_n is asynchronous and clears two reset synchronizers, one on each clock, which release it on their own clocks"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_if.fabric_reset_n"]
+modes = ["func"]
+reason = "the registered fabric reset enters the main domain only through the two-flop hresetn synchronizer in the configuration registers"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_if.xreq", "u_cfg_regs.xdone", "u_cfg_regs.active_set", "u_cfg_regs.main_switch_wait", "u_cfg_regs.shadow_ready"]
+reason = "request and acknowledge levels of the configuration handshake and status levels, each held for many cycles of the receiving clock and taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.read_toggle", "u_cfg_regs.error_toggle"]
+gated_by = ["u_ahb_if.u_xdone_sync.q", "u_ahb_if.xreq"]
+reason = "toggle events for read data and error responses, which change once per transfer and are detected by an edge after a two-flop synchronizer; the synchronizers are cleared while the configuration handshake resets the fabric side"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_if.u_fifo.wr_gray", "u_ahb_if.u_fifo.wr_count[3]", "u_ahb_if.u_fifo.rd_gray"]
+gated_by = ["u_ahb_if.u_xdone_sync.q", "u_ahb_if.xreq", "u_cfg_regs.u_xreq_sync.q"]
+reason = "Gray-coded pointers of the write FIFO, each bit through a two-flop synchronizer that the configuration handshake clears with the FIFO on both sides; synthesis merges the top bit of the binary write count with the equal top bit of its Gray code"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ahb_if.u_fifo.gen_entry[*].value"]
+reason = "FIFO words, written in hclk and read in clk only once the synchronized write pointer shows them, and held until the read pointer passes them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_cfg_regs.read_data"]
+reason = "read data, held in clk from before the read toggle changes until the next read, and taken in hclk only after the synchronized toggle shows the change"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -46,3 +103,28 @@ name = ["hsel", "haddr", "htrans", "hwrite", "hsize", "hburst", "hprot", "hmastl
 modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
+
+[[coverage.exclude]]
+module = "ahb_if"
+text = ["default: begin"]
+reason = "the data phase case runs only while hreadyout is low, and every phase that its default arm serves is entered with hreadyout high, so the arm is never reached"
+
+[[coverage.exclude]]
+module = "block_ctrl"
+text = ["default: buffer_next[b] = BUFFER_FREE;"]
+reason = "the buffer state holds five codes in three bits, and reset and every transition lead to one of the five, so no input reaches the default arm"
+
+[[coverage.exclude]]
+module = "block_ctrl"
+text = ["assign fill_code = fill_len > 4'd8"]
+reason = "in_stage hands over a length code that it has already limited to 8 (a code above 8 is taken as 1,024 points), so this limit never applies"
+
+[[coverage.exclude]]
+module = "cfg_regs"
+text = ["assign row_index = row_code > 4'd8"]
+reason = "row_code comes from block_ctrl, which takes it only from tags that in_stage has limited to 8, so no code above 8 reaches this limit"
+
+[[coverage.exclude]]
+module = "twiddle_gen"
+text = ["2'd2: begin", "default: begin"]
+reason = "the exponent of T_1 is j N / (w_t r) with j below w_t, so it stays below N / 2 and its quadrant is 0 or 1 at every length, which leaves quadrants 2 and 3 unused"

@@ -1,0 +1,45 @@
+source flow/common.tcl
+
+read_db $out/cts.odb
+source flow/corners.tcl
+source flow/repair.tcl
+source flow/cells.tcl
+set ::clock_tree_built 1
+read_sdc constraints/cdeq_slice_func.sdc
+unset_case_analysis [get_ports scan_en]
+set_dont_use [get_lib_cells $dont_use]
+set_wire_rc -clock -layer M5
+
+# global route
+# signals and clocks stay on M2 to M7, under the M8 and M9 mesh
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+pin_access
+global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
+
+# repair on global-route parasitics
+estimate_parasitics -global_routing
+repair_design
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
+estimate_parasitics -global_routing
+repair_setup_and_hold $setup_margin $hold_margin
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $out/congestion_repair_timing.rpt
+estimate_parasitics -global_routing
+check_placement -verbose
+
+source flow/reports.tcl
+report_timing_summary $out/global_route.rpt
+set summary [open $out/global_route.txt w]
+write_summary $summary
+close $summary
+
+# fill goes in ahead of the router, so that decaps can't crowd finished wires
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
+write_db $out/grt.odb

@@ -1,0 +1,36 @@
+source flow/common.tcl
+
+read_db $out/grt.odb
+source flow/corners.tcl
+set ::clock_tree_built 1
+read_sdc constraints/cdeq_slice_func.sdc
+unset_case_analysis [get_ports scan_en]
+source flow/reports.tcl
+
+# detailed route
+proc route_details {} {
+  detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] \
+    -output_drc $::out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+}
+route_details
+
+# the kit's LEFs carry no antenna rules, so this finds nothing today; it
+# stays in case they gain them
+set rounds 0
+while {[check_antennas] && $rounds < 3} {
+  repair_antennas -iterations 1 -ratio_margin 30 -jumper_only
+  route_details
+  incr rounds
+}
+check_antennas -report_file $out/antenna.rpt
+
+# the database is written ahead of extraction, which drops the router's patches
+write_db $out/routed.odb
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $out/routed.spef
+read_spef $out/routed.spef
+report_timing_summary $out/routed.rpt
+set summary [open $out/routed.txt w]
+write_summary $summary
+close $summary
