@@ -186,6 +186,16 @@ Clock tree
 The macros' clock pins leave the root net before the tree is built,
 because the tree builder gives macros a branch of their own, clocked well
 ahead of the registers.
+Every clock gate with more than 48 registers is then split into one
+``ICGx3`` gate per cluster of at most 48 nearby registers, found by
+halving the register set along its longer side until each part is small
+enough.
+Without the split, the tree builder balanced the free branch against the
+engine gate's deep branch with chains of delay buffers, and the enable path
+into that gate lost the whole depth of the gated tree, as the run record
+"Clock tree trials on the second placement" shows.
+The new gates share the enable and test enable of the gate they replace,
+and ``repair_design`` buffers those nets.
 ``clock_tree_synthesis`` then builds both trees from ``BUFx4``, ``BUFx8``
 and ``BUFx12`` in LVT, with a ``BUFx12`` root, sink clustering and clock
 wires estimated on M5.

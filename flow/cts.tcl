@@ -26,6 +26,11 @@ foreach iterm $macro_pins {
   $iterm disconnect
 }
 
+source flow/gate_split.tcl
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
 # lvt tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
