@@ -26,7 +26,7 @@ Each target builds the stages that it depends on.
    ``check-floorplan``  log only                the placed database against the floorplan
    ===================  ======================  =============================================
 
-``FLOW_THREADS`` (8 by default) is the thread count of every tool run, so
+``FLOW_THREADS`` (12 by default) is the thread count of every tool run, so
 that a run repeats.
 ``FLOW_OUT`` moves the build folder, and ``VERILOG_FILES`` replaces the file
 list of ``design.json``.
@@ -227,11 +227,12 @@ ECO and finishing
 -----------------
 
 The ECO stage times the routed database on the routed stage's SPEF.
-When setup or hold is missed, it removes the fill, repairs setup and hold
+With ``FLOW_ECO_REPAIR=1``, when setup or hold is missed, it removes the fill, repairs setup and hold
 with no margin, legalizes only the new and resized cells, refills,
 destroys the wires of every net whose pins changed or moved and routes
 them again.
-Otherwise it passes the database on unchanged.
+Otherwise it passes the database on unchanged, which is the default until
+the round has been tried on this design.
 The final stage writes ``final/cdeq_slice.odb``, its DEF and its netlist
 without fill.
 ``make gds`` streams the DEF through the platform's KLayout script with

@@ -36,11 +36,12 @@ proc net_pins {} {
 }
 
 # repair round
-# the round runs only when the routed design misses setup or hold; new and
-# resized cells are legalized around locked neighbours and only the nets
-# whose pins changed are routed again
+# with FLOW_ECO_REPAIR=1 the round runs when the routed design misses setup
+# or hold; new and resized cells are legalized around locked neighbours and
+# only the nets whose pins changed are routed again
 set repaired 0
-if {$setup_before < 0 || $hold_before < 0 || $hold_slow_before < 0} {
+set eco_repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
+if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $hold_slow_before < 0)} {
   set before [net_pins]
   set masters [dict create]
   foreach inst [$block getInsts] {

@@ -1,5 +1,5 @@
 FLOW_OUT ?= build/flow
-FLOW_THREADS ?= 8
+FLOW_THREADS ?= 12
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
 PYTHON_EXE ?= python3
@@ -8,7 +8,7 @@ export FLOW_HOME PYTHON_EXE FLOW_OUT FLOW_THREADS FLOW_CHECK_DB
 
 FLOW_ORFS_WORK = $(abspath $(FLOW_OUT))/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/cdeq_slice/base
-FLOW_SOURCES = $(wildcard rtl/*.sv) design.json
+FLOW_SOURCES = $(wildcard rtl/*.sv) $(FLOW_OUT)/files.txt
 
 # the platform sets DONT_USE_CELLS after the design's config, so the whole
 # list goes on make's command line; DFFHQx4 has no scan twin
@@ -37,6 +37,16 @@ route: $(FLOW_OUT)/routed.odb
 eco: $(FLOW_OUT)/eco.odb
 final: $(FLOW_OUT)/final/cdeq_slice.odb
 gds: $(FLOW_OUT)/final/cdeq_slice.gds
+
+# design.json also holds the bench's runs, so synthesis follows only its
+# file list, which is rewritten when its content changes
+$(FLOW_OUT)/files.txt: FORCE
+	mkdir -p $(FLOW_OUT)
+	$(PYTHON_EXE) -c 'import json, sys; print("\n".join(json.load(open("design.json"))["files"]))' > $@.new
+	if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+.PHONY: FORCE
+FORCE:
 
 $(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk constraints/cdeq_slice_func.sdc
 	$(FLOW_ORFS) synth
