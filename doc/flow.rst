@@ -348,6 +348,76 @@ the figures, the five latest and five earliest pins of each clock and the
 verdicts.
 The target fails if any corner fails.
 
+Scan shift simulation
+---------------------
+
+``tests/scan_shift/run.sh`` simulates the shift mode of a gate netlist in
+Icarus Verilog and checks every chain from its ``scan_in`` port to its
+``scan_out`` port.
+It takes the netlist and the chain list that the stitch stage writes next
+to its database (``scan_chains.txt``).
+
+.. code-block:: sh
+
+   tests/scan_shift/run.sh build/flow/final/cdeq_slice.v build/flow/scan_chains.txt
+
+The chain list is first held to the netlist.
+It must hold chains 0 to 7 in order, each on its own ``scan_in`` and
+``scan_out`` bit and on ``clk`` or ``hclk``, with a header length equal to
+the flops listed under it.
+Every scan flop of the netlist must be listed exactly once.
+
+The testbench holds ``scan_en``, ``test_mode``, ``rst_n`` and ``hresetn``
+high, runs both clocks at 100 MHz and shifts each chain on its listed clock.
+For a chain of listed length L it drives:
+
+#. L + 16 zeros, which flush the chain
+#. a single one, the marker
+#. L + 16 bits of a PRBS31 sequence, seeded differently for each chain
+#. zeros until the last sequence bit has left the chain
+
+After every edge from the end of the flush, ``scan_out[N]`` must equal the
+bit taken L - 1 edges earlier, inverted when L is odd, since each ``SDFH``
+stage inverts.
+The edges from the marker to its arrival at ``scan_out[N]`` give the
+observed length, which must equal L.
+A chain fails on a mismatch, on an X or Z at ``scan_out[N]`` after the
+flush, or when the marker never arrives.
+The script prints one line per chain and exits with 1 on any failure, a
+missing file, a malformed chain list, a compile error or a time-out
+(``TIMEOUT``, 2,400 s by default).
+Its outputs go to ``build/scan_shift``, or to ``BUILD_DIR``.
+
+The cells are the kit's Verilog models, which exist for R cells only, so an
+L or SL cell is simulated as the R cell of the same name.
+The macros use their models in ``models/``.
+The kit models switch in zero time, and a flop behind a clock gate or
+clock buffer would then take its neighbour's new value on the same edge.
+Each ``SDFH`` is therefore wrapped in ``delayed_scan_flop``, which delays
+QN by 20 ps.
+
+.. table:: Scan shift on the stitched test database
+
+   =====  =====  ======  ========  =========  ==========  ======
+   chain  clock  length  observed  inversion  mismatches  result
+   =====  =====  ======  ========  =========  ==========  ======
+   0      clk    1,681   1,681     odd        0           pass
+   1      clk    1,682   1,682     even       0           pass
+   2      clk    1,682   1,682     even       0           pass
+   3      clk    1,682   1,682     even       0           pass
+   4      clk    1,682   1,682     even       0           pass
+   5      clk    1,682   1,682     even       0           pass
+   6      clk    1,682   1,682     even       0           pass
+   7      hclk   487     487       odd        0           pass
+   =====  =====  ======  ========  =========  ==========  ======
+
+The run takes about 21 minutes on one thread, of which compilation is
+about 50 s.
+Most of the time is spent in the last two phases, when random data in the
+chains toggles the whole datapath at every edge.
+The simulation has not yet been run on the final netlist, which carries
+the clock tree.
+
 Results
 -------
 

@@ -23,7 +23,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RUN = mkdir -p $(FLOW_OUT)/logs && \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds vt-mix clock-report check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds vt-mix clock-report scan-shift check-floorplan ci-flow clean-flow
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -110,6 +110,9 @@ clock-report: $(FLOW_FINAL_DB)
 	  CORNER=$$corner FLOW_CHECK_DB=$(FLOW_FINAL_DB) $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
 	    -log $(FLOW_OUT)/logs/clock_report_$$corner.log flow/clock_report.tcl || status=1; \
 	done; exit $$status
+
+scan-shift: $(FLOW_FINAL_DB)
+	BUILD_DIR=$(FLOW_OUT)/scan_shift tests/scan_shift/run.sh $(FLOW_OUT)/final/cdeq_slice.v $(FLOW_OUT)/scan_chains.txt
 
 check-floorplan: $(FLOW_OUT)/placed.odb
 	$(call FLOW_RUN,check_floorplan)
