@@ -77,19 +77,30 @@ Every input is assumed driven by a ``BUFx4_ASAP7_75t_R``.
 Outline
 =======
 
-The outline follows from the first synthesis of the full slice at 52%
+The outline follows from the synthesis of the frozen RTL at 52%
 utilization with the macros counted, and an aspect of 1.6:1.
+It is fixed with the RTL freeze.
 
 .. table:: Outline
 
    =======================  ==========================================
    item                     value
    =======================  ==========================================
-   standard cells           16,661 um2 (127,687 cells, before scan)
-   macros                   5,056 um2 (eight banks, two stores)
-   core                     258.768 x 161.460 um, 41,781 um2
-   die                      260.928 x 163.620 um, 42,693 um2
+   standard cells           16,682.5 um2 (127,244 cells, before scan)
+   macros                   5,056.1 um2 (eight banks, two stores)
+   core                     258.768 x 162.000 um, 41,920.4 um2
+   die                      260.928 x 164.160 um, 42,833.9 um2
+   starting utilization     51.9%
    =======================  ==========================================
 
-The outline is fixed at the freeze of the RTL, which has not taken place
-yet, so these figures can still move.
+The core width is rounded up to 0.432 um and its height to two rows
+(0.54 um), which puts the starting utilization just under 52%.
+
+Power
+=====
+
+The DSP top places its supply pads on a 50 um pitch over the slice.
+Each rail of the slice is fed at its M9 straps, which are its supply pins,
+at points 50 um apart along every strap of that rail.
+The slice's static drop is held to 3% per rail with that feed; the top's
+own drop adds to it.

@@ -455,6 +455,21 @@ Signals use M1 to M7.
 The integration notes give the pad pitch at which the M9 straps are fed
 and the share of the static drop that is left to the top.
 
+.. table:: Physical targets
+
+   =================================  ===========================================
+   target                             limit
+   =================================  ===========================================
+   clock insertion delay              350 ps to every flop and macro clock pin
+   clock skew                         80 ps over those pins, for each clock
+   SLVT cells                         at most 35% of standard cells
+   RVT cells                          at least 30% of standard cells
+   static IR drop                     3% of the supply on each rail
+   =================================  ===========================================
+
+The clock targets hold at SS, TT and FF, and the Vt mix holds on the final
+routed database with slack clean at both corners.
+
 Floorplan
 =========
 
