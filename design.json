@@ -75,7 +75,8 @@
       "+test=mreset",
       "+test=mismatch",
       "+test=random +case=switch +seed=3",
-      "+test=random +case=lengths +seed=11"
+      "+test=random +case=lengths +seed=11",
+      "+test=stall"
     ]
   },
   "spec": "doc/specification.rst",

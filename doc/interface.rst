@@ -217,8 +217,8 @@ Resets at the ports
                               ready; streams idle; ``status_clk_req`` high
                               until the main end reports its reset done
    ``rst_n`` alone            from the third ``clk`` edge after it falls,
-                              ``in_ready`` and ``out_valid`` are low until the
-                              reset ends; blocks in flight are lost;
+                              ``in_ready``, ``out_valid``, ``out_first`` and
+                              ``out_last`` are low until the reset ends; blocks in flight are lost;
                               configuration and both stores kept; ready mark
                               cleared; ``set_broken`` set; main-domain
                               accesses end with ERROR until the main end

@@ -326,15 +326,19 @@ module out_stage
     skid_last <= beat_last;
   end
 
+  // the gate also opens in reset, so that the beat flags leave reset low
   clock_gate u_out_gate (
     .clk(clk),
-    .enable(load_out && (skid_valid || beat_valid)),
+    .enable((load_out && (skid_valid || beat_valid)) || !rst_n),
     .test_enable(scan_en),
     .clk_gated(out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    if (skid_valid) begin
+    if (!rst_n) begin
+      out_first <= 1'b0;
+      out_last <= 1'b0;
+    end else if (skid_valid) begin
       out_data <= skid_data;
       out_first <= skid_first;
       out_last <= skid_last;
