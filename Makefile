@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/cdeq_slice.toml
 BUILD := build
 
-.PHONY: all model cases cases-check bench bench-ci early ci signoff
+.PHONY: all model cases cases-check bench bench-ci early four-state four-state-synth ci signoff
 
 all: bench
 
@@ -32,8 +32,17 @@ bench-ci:
 early: ci-flow
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_OUT)-ci/placed.odb --out $(BUILD)/signoff/early
 
-# continuous integration: model, vectors, bench and mutants, flow to global placement, floorplan targets, early sign-off
-ci: model cases-check bench-ci early
+# four-state simulation after reset, on the RTL and on the netlist that
+# continuous integration synthesizes
+four-state:
+	BUILD_DIR=$(BUILD)/four_state tests/four_state/run.sh
+
+four-state-synth: ci-flow
+	BUILD_DIR=$(BUILD)/four_state_synth tests/four_state/run.sh $(FLOW_OUT)-ci/synth.v
+
+# continuous integration: model, vectors, bench, coverage and mutants, four-state
+# simulation, flow to placement, floorplan targets, early sign-off
+ci: model cases-check bench-ci four-state four-state-synth early
 
 # the whole sign-off on the flow's final database and GDS, both modes
 signoff: gds
