@@ -26,7 +26,10 @@ foreach iterm $macro_pins {
   $iterm disconnect
 }
 
+# the split gates share the test enable, which the mission constraints hold
+# constant and so hide from repair
 source flow/gate_split.tcl
+unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement
