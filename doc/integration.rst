@@ -86,7 +86,7 @@ It is fixed with the RTL freeze.
    =======================  ==========================================
    item                     value
    =======================  ==========================================
-   standard cells           16,682.5 um2 (127,244 cells, before scan)
+   standard cells           16,683.7 um2 (127,230 cells, before scan)
    macros                   5,056.1 um2 (eight banks, two stores)
    core                     258.768 x 162.000 um, 41,920.4 um2
    die                      260.928 x 164.160 um, 42,833.9 um2

@@ -498,9 +498,10 @@ which one single-port store cannot give, so one engine is also the most
 that the memories allow, and the RTL has no engine-count parameter.
 
 The plan estimated about 50,000 cells.
-The first synthesis of the full slice gives 127,687 cells (113,787 without
+The first synthesis of the full slice gave 127,687 cells (113,787 without
 buffers and ties) and 16,558 um2 of standard cells, so the planned size is
 corrected to 128,000 cells.
+The synthesis of the frozen RTL gives 127,230 cells.
 The engine's arithmetic carries full width through both units in both
 directions (30-bit operands, 44-bit products), which the estimate left
 out: the multipliers, the butterfly and the twiddle generator hold about

@@ -33,11 +33,14 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch 0.078
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # bank cluster
-# the banks carry M5 and M6 straps at a fifth of the core pitch
+# the banks carry M5 straps at a fifth of the core pitch; their M6 straps
+# keep the core pitch, because M6 is the only free horizontal layer over a
+# bank and straps at a fifth of the pitch left global routing 26,000 tracks
+# short there
 define_pdn_grid -name banks -voltage_domains CORE -macro -cells $bank_master \
   -halo [lrepeat 4 $macro_halo] -grid_over_boundary
 add_pdn_stripe -grid banks -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.3
-add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 1.08 -offset 0.3
+add_pdn_stripe -grid banks -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.3
 add_pdn_connect -grid banks -layers {M4 M5}
 add_pdn_connect -grid banks -layers {M5 M6}
 add_pdn_connect -grid banks -layers {M6 M7} -cut_pitch 0.078
