@@ -19,9 +19,15 @@ Areas are standard cells without the macros.
    place-first         detailed placement -45.2           -1.87          +10.0        --     --        17,614 place_first.rst
    place-second        detailed placement +20.0           0              +10.0        --     --        17,544 place_second.rst
    ci                  detailed placement -1,672          -693            --           --     --        17,571  ci_placement.rst
+   cts-trial-stock     clock tree         -16.3 (a)       --             --           --     --        --     cts_trial.rst
+   cts-trial-split     clock tree         +20.8           0              +10.0        --     --        18,789 cts_trial.rst
+   flow-first          global route       -60.8 (b)       -0.06          +10.0        26,402 --        18,869 flow_first.rst
    ==================  =================  ==============  =============  ===========  =====  ========  =====  ============
 
-No run has reached the clock tree or routing, so overflow and DRC counts
-are not available (--).
+(a) stopped during hold repair.
+(b) after the clock tree; global routing did not converge.
+
+Overflow is the global router's first-pass total, in tracks; DRC counts
+come from detailed routing, which no run has reached yet (--).
 The place-plain and ci runs have no timing repair, so their slacks show
 the unbuffered netlist and are no measure of the design's timing.

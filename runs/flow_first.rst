@@ -1,0 +1,104 @@
+First full flow run
+===================
+
+The first run of the whole flow (``make gds``) started from the placement
+of the RTL of 565d0da, the last RTL before the freeze, on the power grid
+of 5819ffb.
+It passed scan stitching and the clock tree and stopped in global routing,
+which did not converge.
+Its databases were kept outside the repository; the figures below come
+from its reports.
+
+Placement met setup at SS with the repair margin, like the second
+placement:
+
+.. code-block:: text
+
+   setup_wns_ps 20.3
+   setup_tns_ps 0.0
+   hold_wns_ps 10.0
+   cells 125976
+   cell_area_um2 17577.2
+   vt_R_pct 59.9
+   vt_L_pct 38.3
+   vt_SL_pct 1.8
+
+Stitching formed seven ``clk`` chains of 1,682 or 1,683 flops and one
+``hclk`` chain of 487, with 24.9 mm of links, and moved one chain end off a
+synchronizer's first stage.
+
+The clock tree split 36 clock gates into 332 and was repaired in its own
+session (7,090 hold buffers, 2,525 hold endpoints, most of them scan
+links).
+The clock report at SS on estimated parasitics:
+
+.. code-block:: text
+
+   clk_latest_ps 551.1
+   clk_earliest_ps 346.4
+   clk_skew_ps 204.7
+   clk_latest_1 gen_bank[3].u_bank_ram/u_macro/wclk 551.1
+   hclk_latest_ps 246.9
+   hclk_skew_ps 38.9
+
+.. code-block:: text
+
+   setup_wns_ps -60.8
+   setup_tns_ps -60.8
+   hold_wns_ps 10.0
+   cells 136127
+   cell_area_um2 18869.1
+   vt_R_pct 60.7  vt_L_pct 36.7  vt_SL_pct 2.7
+
+The one setup miss runs from a walker flop behind an unsplit gate, clocked
+at 349 ps, through eight hold buffers that the hold repair placed on it,
+into ``u_out_stage/rd_req[0]``, clocked through five delay buffers at
+330 ps later.
+The report also showed 3.2 ns of slew at the split gates' SE pins: the
+test-enable net of the new gates was left unbuffered, because the mission
+SDC holds ``scan_en`` constant and ``repair_design`` skips constant nets
+(fixed in 3a3bc1e).
+
+Global routing
+--------------
+
+The first pass of global routing left 26,402 tracks of overflow, all of
+it horizontal:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              951568        470832           49.48%             4 /  0 / 3013
+   M3             1306889        448895           34.35%             0 /  0 /  0
+   M4             1004607        404669           40.28%             6 /  0 / 15322
+   M5             1005376        104240           10.37%             0 /  2 /  2
+   M6              682892        142409           20.85%             6 /  0 / 8062
+   M7              623904          3672            0.59%             0 /  1 /  3
+
+Summed into 20 um squares, the overflow lies only over the two pairs of
+bank columns (x from 80 to 180 um, y from 40 to 120 um), and none in the
+21.6 um gap between the pairs:
+
+.. code-block:: text
+
+    y\x   80    100   120   140   160
+    100  2635  1316     0  1506    98
+     80   659  1721     1  4948  1337
+     60  1604  2527     0  2594  1490
+     40  1262  2314     0  1979  1316
+
+Over a bank, M1 to M4 are the macro's obstructions, so M6 is the only
+horizontal layer left to signals, and the bank grid's M6 straps at 1.08 um
+pitch (two 0.288 um straps in every 1.08 um) took most of it.
+The register channel between the banks of a pair can only be left
+sideways across a bank.
+The extra iterations of the router reached 10 of 100 after 55 minutes, and
+the run was stopped.
+
+The bank grid now keeps its M6 straps at the 5.4 um core pitch
+(411ede8), while its M5 straps stay at 1.08 um.
+The effect on the static drop over the banks is left to sign-off's ir
+check on the next routed run.
+
+Not run: detailed routing, extraction, the ECO and final stages, GDS and
+sign-off on this run.
