@@ -14,6 +14,11 @@ set_wire_rc -clock -layer M5
 # signals and clocks stay on M2 to M7, under the M8 and M9 mesh
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] 0.25
+
+# M6 carries no cell pins and is the only horizontal layer over a bank, so
+# it keeps its whole capacity; with the stock 0.25 the first pass left 8,773
+# tracks of overflow over the banks, with none kept back 1,196
+set_global_routing_layer_adjustment M6 0.0
 pin_access
 global_route -congestion_iterations 100 -congestion_report_file $out/congestion.rpt -verbose
 
