@@ -42,6 +42,8 @@ set summary [open $out/global_route.txt w]
 write_summary $summary
 close $summary
 
+write_db $out/grt_repaired.odb
+
 # fill goes in ahead of the router, so that decaps can't crowd finished wires
 filler_placement $fill_masters
 check_placement -verbose
