@@ -102,3 +102,61 @@ check on the next routed run.
 
 Not run: detailed routing, extraction, the ECO and final stages, GDS and
 sign-off on this run.
+
+Global routing on the thinned grid
+----------------------------------
+
+The first run's clock-tree database was taken on outside the flow: its
+power grid was ripped up and built again with ``pdn.tcl`` of 411ede8
+(bank M6 straps at 5.4 um), and the global-route stage ran on it.
+This is a trial of the grid and router settings, not a run from a clean
+build; its RTL is still that of 565d0da.
+
+First passes of global routing, without the extra iterations:
+
+.. table:: Overflow of the first pass, in tracks
+
+   ==============================  ======  ======  ======  ======
+   grid, M6 adjustment             M2      M4      M6      total
+   ==============================  ======  ======  ======  ======
+   M6 straps 1.08 um, 0.25 (a)     3,013   15,322  8,062   26,402
+   M6 straps 5.4 um, 0.25 (a)      1,033   8,866   1,626   11,528
+   M6 straps 5.4 um, 0.25          830     6,548   1,392   8,773
+   M6 straps 5.4 um, 0.0           59      665     469     1,196
+   ==============================  ======  ======  ======  ======
+
+(a) with pin access ahead of the router, as in the stage.
+
+The overflow stayed over the bank bodies (x near 90, 110, 140 and 160 um),
+none in the register channels.
+With M6 at its full capacity (035b3dd) the stage's global routing reached
+no overflow after six extra iterations, on every layer:
+
+.. code-block:: text
+
+   Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+   M2              951568        470734           49.47%             0 /  0 /  0
+   M4             1004607        337895           33.63%             0 /  0 /  0
+   M6             1034945        213706           20.65%             0 /  0 /  0
+   Total          5927289       1597909           26.96%             0 /  0 /  0
+   [INFO GRT-0018] Total wirelength: 1141253 um
+
+After repair on global-route parasitics (setup on the worst fifth of the
+failing endpoints):
+
+.. code-block:: text
+
+   setup_wns_ps -17.9
+   setup_tns_ps -17.9
+   hold_wns_ps 9.3
+   hold_wns_slow_ps 12.6
+   cells 136531
+   cell_area_um2 18905.8
+   vt_R_pct 60.6  vt_L_pct 36.4  vt_SL_pct 2.9
+
+The one setup miss is the walker path of the clock tree stage, now with
+nine hold buffers; the report also lists slews up to 6 ps over the 320 ps
+limit at the D pins of shift registers in ``u_cfg_regs``.
+The stage then stopped at fill with DPL-0050 (no LVT fill offered), and its
+database was lost; fill now comes in every flavour (ebbf637) and the stage
+saves its database before fill.

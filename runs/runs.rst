@@ -22,10 +22,14 @@ Areas are standard cells without the macros.
    cts-trial-stock     clock tree         -16.3 (a)       --             --           --     --        --     cts_trial.rst
    cts-trial-split     clock tree         +20.8           0              +10.0        --     --        18,789 cts_trial.rst
    flow-first          global route       -60.8 (b)       -0.06          +10.0        26,402 --        18,869 flow_first.rst
+   flow-first-grid     global route       -17.9 (c)       -0.02          +9.3         0      --        18,906 flow_first.rst
    ==================  =================  ==============  =============  ===========  =====  ========  =====  ============
 
 (a) stopped during hold repair.
 (b) after the clock tree; global routing did not converge.
+(c) the first run's tree on the thinned bank grid, after repair on
+global-route parasitics; overflow after the extra iterations (11,528 in
+the first pass).
 
 Overflow is the global router's first-pass total, in tracks; DRC counts
 come from detailed routing, which no run has reached yet (--).
