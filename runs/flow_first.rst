@@ -160,3 +160,23 @@ limit at the D pins of shift registers in ``u_cfg_regs``.
 The stage then stopped at fill with DPL-0050 (no LVT fill offered), and its
 database was lost; fill now comes in every flavour (ebbf637) and the stage
 saves its database before fill.
+
+Placement of the frozen RTL
+---------------------------
+
+A clean run of the flow from the frozen RTL (77220f0) and the thinned
+bank grid (411ede8) placed and stitched the slice and was stopped in the
+clock tree stage, to leave the machine to the detailed routing trial:
+
+.. code-block:: text
+
+   setup_wns_ps 19.9
+   setup_tns_ps 0.0
+   hold_wns_ps 10.0
+   cells 125557
+   cell_area_um2 17551.5
+   vt_R_pct 60.0  vt_L_pct 38.8  vt_SL_pct 1.2
+
+Its placement took 108 minutes, most of it in timing-driven global
+placement, and stitching formed chains of the same lengths with no chain
+end moved (25.2 mm of links).

@@ -23,6 +23,7 @@ Areas are standard cells without the macros.
    cts-trial-split     clock tree         +20.8           0              +10.0        --     --        18,789 cts_trial.rst
    flow-first          global route       -60.8 (b)       -0.06          +10.0        26,402 --        18,869 flow_first.rst
    flow-first-grid     global route       -17.9 (c)       -0.02          +9.3         0      --        18,906 flow_first.rst
+   flow-freeze         scan stitching     +19.9           0              +10.0        --     --        17,552 flow_first.rst
    ==================  =================  ==============  =============  ===========  =====  ========  =====  ============
 
 (a) stopped during hold repair.
