@@ -10,6 +10,7 @@ unset_case_analysis [get_ports scan_en]
 set_dont_use [get_lib_cells $dont_use]
 set block [ord::get_db_block]
 source flow/reports.tcl
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # the routed stage's extraction
 read_spef $out/routed.spef
@@ -78,8 +79,7 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $hold_slow_before <
     }
   }
   global_route -end_incremental
-  detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 
 # the database is written ahead of extraction, which drops the router's patches

@@ -8,9 +8,9 @@ unset_case_analysis [get_ports scan_en]
 source flow/reports.tcl
 
 # detailed route
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 proc route_details {} {
-  detailed_route -bottom_routing_layer [lindex $::signal_layers 0] -top_routing_layer [lindex $::signal_layers 1] \
-    -output_drc $::out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  detailed_route -output_drc $::out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 route_details
 
