@@ -115,7 +115,7 @@ Power grid
    =====  ==========  ==========  =========  ==============================
    M1/M2  horizontal  0.018       0.54 um    rails along the rows
    M5     vertical    0.12        5.4 um     straps (1.08 um over banks)
-   M6     horizontal  0.288       5.4 um     straps (1.08 um over banks)
+   M6     horizontal  0.288       5.4 um     straps
    M7     vertical    0.544       5.4 um     straps
    M8     horizontal  1.6         21.6 um    mesh
    M9     vertical    1.6         21.6 um    mesh and supply pins
@@ -123,6 +123,9 @@ Power grid
 
 The M7 pitch is kept below the bank width, so that every bank is crossed
 by a strap of each net.
+Over the banks the M5 straps stand at 1.08 um, and the M6 straps keep the
+core pitch, because M6 is the only horizontal layer there that signals can
+use.
 Each macro joins the grid at its M4 supply pins through M5 straps of its
 own.
 The vias from M6 to M7 use a cut pitch of 0.078 um and those from M8 to M9
@@ -212,11 +215,18 @@ Routing
 -------
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
-0.25 capacity adjustment on every layer.
+0.25 capacity adjustment on every layer but M6.
+M6 has no cell pins and is the only horizontal signal layer over a bank,
+whose obstructions cover M1 to M4, so it keeps its whole capacity.
+With the stock adjustment there, the first routing pass left thousands of
+tracks of overflow over the bank columns.
 ``repair_design`` and setup and hold repair then run again on global-route
 parasitics, each followed by incremental global routing.
-Fill and decap cells go in before detailed routing, so that no decap is
-placed against a finished wire, and the database is saved as ``grt.odb``.
+The repaired database is saved as ``grt_repaired.odb``.
+Fill and decap cells of all three threshold voltages then go in before
+detailed routing, so that no decap is placed against a finished wire and
+every gap gets fill of its neighbours' implant, and the database is saved
+as ``grt.odb``.
 Detailed routing runs to 64 iterations with a fixed seed.
 The kit's LEFs have no antenna rules, so ``check_antennas`` finds nothing,
 and the repair loop after routing stays idle unless it does.
