@@ -23,6 +23,13 @@ Each target builds the stages that it depends on.
    ``pdn``              ``pdn.odb``             power grid and its connectivity check
    ``scan``             ``scan.odb``            scan flops in place of plain flops
    ``place``            ``placed.odb``          placement, timing repair, reports, picture
+   ``stitch``           ``stitched.odb``        scan chains by location, ``scan_chains.txt``
+   ``cts``              ``cts.odb``             gate split, clock tree, repair in its own session
+   ``grt``              ``grt.odb``             global route, repair, fill
+   ``route``            ``routed.odb``          detailed route, antenna check, extraction
+   ``eco``              ``eco.odb``             timing on the routed SPEF, repair on request
+   ``final``            ``final/``              final database, DEF, netlist, picture
+   ``gds``              ``final/*.gds``         GDS streamed by the platform's KLayout script
    ``check-floorplan``  log only                the placed database against the floorplan
    ===================  ======================  =============================================
 
