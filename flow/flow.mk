@@ -62,8 +62,8 @@ $(FLOW_OUT)/pdn.odb: $(FLOW_OUT)/floorplan.odb flow/pdn.tcl flow/common.tcl
 $(FLOW_OUT)/scan.odb: $(FLOW_OUT)/pdn.odb flow/scan.tcl flow/common.tcl
 	$(call FLOW_RUN,scan)
 
-$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/scan.odb flow/place.tcl flow/common.tcl flow/picture.py \
-		constraints/cdeq_slice_func.sdc
+$(FLOW_OUT)/placed.odb: $(FLOW_OUT)/scan.odb flow/place.tcl flow/common.tcl flow/corners.tcl flow/reports.tcl \
+		flow/picture.py constraints/cdeq_slice_func.sdc
 	$(call FLOW_RUN,place)
 
 FLOW_TIMED = flow/common.tcl flow/corners.tcl flow/cells.tcl flow/reports.tcl flow/repair.tcl constraints/cdeq_slice_func.sdc

@@ -2,20 +2,7 @@ source flow/common.tcl
 
 read_db $out/scan.odb
 
-# liberty at the slow and fast corners, every flavour
-define_corners slow fast
-foreach {corner tag} {slow SS fast FF} {
-  foreach vt $vt_flavours {
-    foreach group {AO INVBUF OA SEQ SIMPLE} {
-      foreach lib [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}VT_${tag}_nldm_*] {
-        read_liberty -corner $corner $lib
-      }
-    }
-  }
-  read_liberty -corner $corner $platform/lib/NLDM/$bank_master.lib
-  read_liberty -corner $corner $platform/lib/NLDM/$store_master.lib
-}
-source $platform/setRC.tcl
+source flow/corners.tcl
 read_sdc constraints/cdeq_slice_func.sdc
 set_dont_use [get_lib_cells $dont_use]
 set block [ord::get_db_block]
@@ -56,41 +43,11 @@ write_db $out/placed.odb
 write_def $out/placed.def
 
 # reports
-set report_file $out/place.rpt
-report_tns -digits 1 > $report_file
-report_wns -digits 1 >> $report_file
-report_worst_slack -max -digits 1 >> $report_file
-report_worst_slack -min -digits 1 >> $report_file
-report_checks -path_delay max -scenes slow -group_path_count 5 -format full_clock_expanded -fields {cap slew fanout} -digits 1 >> $report_file
-report_checks -path_delay min -scenes fast -group_path_count 3 -digits 1 >> $report_file
-report_design_area >> $report_file
+source flow/reports.tcl
+report_timing_summary $out/place.rpt
 report_cell_usage -verbose -file $out/cell_usage.rpt
-
 set summary [open $out/place.txt w]
-puts $summary "setup_wns_ps [format %.1f [sta::worst_slack -max -corner slow]]"
-puts $summary "setup_tns_ps [format %.1f [sta::total_negative_slack -max -corner slow]]"
-puts $summary "hold_wns_ps [format %.1f [sta::worst_slack -min -corner fast]]"
-puts $summary "hold_tns_ps [format %.1f [sta::total_negative_slack -min -corner fast]]"
-set counts [dict create R 0 L 0 SL 0]
-set cells 0
-set area 0.0
-set dbu [$block getDbUnitsPerMicron]
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  incr cells
-  set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
-  if {[regexp {_ASAP7_75t_(R|L|SL)$} [$master getName] -> vt]} {
-    dict incr counts $vt
-  }
-}
-puts $summary "cells $cells"
-puts $summary "cell_area_um2 [format %.1f $area]"
-dict for {vt count} $counts {
-  puts $summary "vt_${vt}_pct [format %.1f [expr {100.0 * $count / $cells}]]"
-}
+write_summary $summary
 close $summary
 
 # picture
