@@ -180,3 +180,16 @@ clock tree stage, to leave the machine to the detailed routing trial:
 Its placement took 108 minutes, most of it in timing-driven global
 placement, and stitching formed chains of the same lengths with no chain
 end moved (25.2 mm of links).
+
+Detailed routing, stopped
+-------------------------
+
+Detailed routing of the thinned-grid trial started from its ``grt.odb``
+on 14 threads.
+Pin access took about 8 minutes and track assignment 1 minute; the first
+optimization iteration reported no violations at 10% and 20%, after 3.8
+and 6.9 minutes, with the router's memory at 16.9 and 28.1 GB.
+It was stopped there, since the iteration would not have ended within
+this session and its memory was growing towards the machine's 47 GB while
+the continuous-integration check ran beside it.
+The next run should route on fewer threads, or alone.

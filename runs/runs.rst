@@ -22,7 +22,7 @@ Areas are standard cells without the macros.
    cts-trial-stock     clock tree         -16.3 (a)       --             --           --     --        --     cts_trial.rst
    cts-trial-split     clock tree         +20.8           0              +10.0        --     --        18,789 cts_trial.rst
    flow-first          global route       -60.8 (b)       -0.06          +10.0        26,402 --        18,869 flow_first.rst
-   flow-first-grid     global route       -17.9 (c)       -0.02          +9.3         0      --        18,906 flow_first.rst
+   flow-first-grid     detailed route (d) -17.9 (c)       -0.02          +9.3         0      --        18,906 flow_first.rst
    flow-freeze         scan stitching     +19.9           0              +10.0        --     --        17,552 flow_first.rst
    ==================  =================  ==============  =============  ===========  =====  ========  =====  ============
 
@@ -31,6 +31,7 @@ Areas are standard cells without the macros.
 (c) the first run's tree on the thinned bank grid, after repair on
 global-route parasitics; overflow after the extra iterations (11,528 in
 the first pass).
+(d) stopped at 20% of the first iteration, for time.
 
 Overflow is the global router's first-pass total, in tracks; DRC counts
 come from detailed routing, which no run has reached yet (--).
