@@ -459,7 +459,7 @@ with 5% OCV and the specification's clock uncertainty, with ideal clocks.
    ==========================  ======================
    figure                      value
    ==========================  ======================
-   cells (taps and ties aside) 125,617
+   cells without taps, ties    125,617
    cell area                   17,543.9 um2
    utilization                 54.9%
    setup WNS, TNS (slow)       +20.0 ps, 0 ps

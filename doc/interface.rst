@@ -11,48 +11,48 @@ Ports
 
 .. table:: Ports
 
-   ==================  ====  =====  ======  =========================================
-   port                dir   width  clock   function
-   ==================  ====  =====  ======  =========================================
-   clk                 in    1              main clock, 1.125 GHz
-   rst_n               in    1              main reset, active low, asynchronous
-   in_valid            in    1      clk     input beat valid
-   in_ready            out   1      clk     input beat accepted when both are high
-   in_data             in    64     clk     four samples, lane k in bits 16k+15:16k
-   in_first            in    1      clk     first beat of a block
-   in_len              in    4      clk     length code, taken on the first beat
-   in_switch           in    1      clk     switch flag, taken on the first beat
-   out_valid           out   1      clk     output beat valid
-   out_ready           in    1      clk     output beat taken when both are high
-   out_data            out   80     clk     four samples, lane k in bits 20k+19:20k
-   out_first           out   1      clk     first kept beat of a block
-   out_last            out   1      clk     last beat of a block
-   hclk                in    1              fabric clock, 400 MHz
-   hresetn             in    1      hclk    fabric reset, active low, synchronous
-   hsel                in    1      hclk    AHB-Lite slave select
-   haddr               in    16     hclk    byte address
-   htrans              in    2      hclk    transfer type
-   hwrite              in    1      hclk    write
-   hsize               in    3      hclk    size (only 2, a word, is accepted)
-   hburst              in    3      hclk    ignored
-   hprot               in    4      hclk    ignored
-   hmastlock           in    1      hclk    ignored
-   hwdata              in    32     hclk    write data
-   hready              in    1      hclk    bus ready
-   hreadyout           out   1      hclk    slave ready
-   hresp               out   1      hclk    slave response (1 is ERROR)
-   hrdata              out   32     hclk    read data
-   status_clk_req      out   1      hclk    request to run clk
-   status_active_set   out   1      hclk    active set
-   status_shadow_ready out   1      hclk    shadow set committed and ready
-   status_switch_wait  out   1      hclk    a switch block waits for the shadow set
-   status_error        out   3      hclk    sticky flags err_overlap, err_stream, err_len
-   status_set_broken   out   1      hclk    sticky flag set_broken
-   scan_en             in    1              scan shift enable
-   test_mode           in    1              test mode
-   scan_in             in    8              scan chain inputs
-   scan_out            out   8              scan chain outputs
-   ==================  ====  =====  ======  =========================================
+   ====================  ====  =====  ======  =========================================
+   port                  dir   width  clock   function
+   ====================  ====  =====  ======  =========================================
+   clk                   in    1              main clock, 1.125 GHz
+   rst_n                 in    1              main reset, active low, asynchronous
+   in_valid              in    1      clk     input beat valid
+   in_ready              out   1      clk     input beat accepted when both are high
+   in_data               in    64     clk     four samples, lane k in bits 16k+15:16k
+   in_first              in    1      clk     first beat of a block
+   in_len                in    4      clk     length code, taken on the first beat
+   in_switch             in    1      clk     switch flag, taken on the first beat
+   out_valid             out   1      clk     output beat valid
+   out_ready             in    1      clk     output beat taken when both are high
+   out_data              out   80     clk     four samples, lane k in bits 20k+19:20k
+   out_first             out   1      clk     first kept beat of a block
+   out_last              out   1      clk     last beat of a block
+   hclk                  in    1              fabric clock, 400 MHz
+   hresetn               in    1      hclk    fabric reset, active low, synchronous
+   hsel                  in    1      hclk    AHB-Lite slave select
+   haddr                 in    16     hclk    byte address
+   htrans                in    2      hclk    transfer type
+   hwrite                in    1      hclk    write
+   hsize                 in    3      hclk    size (only 2, a word, is accepted)
+   hburst                in    3      hclk    ignored
+   hprot                 in    4      hclk    ignored
+   hmastlock             in    1      hclk    ignored
+   hwdata                in    32     hclk    write data
+   hready                in    1      hclk    bus ready
+   hreadyout             out   1      hclk    slave ready
+   hresp                 out   1      hclk    slave response (1 is ERROR)
+   hrdata                out   32     hclk    read data
+   status_clk_req        out   1      hclk    request to run clk
+   status_active_set     out   1      hclk    active set
+   status_shadow_ready   out   1      hclk    shadow set committed and ready
+   status_switch_wait    out   1      hclk    a switch block waits for the shadow set
+   status_error          out   3      hclk    sticky flags err_overlap, err_stream, err_len
+   status_set_broken     out   1      hclk    sticky flag set_broken
+   scan_en               in    1              scan shift enable
+   test_mode             in    1              test mode
+   scan_in               in    8              scan chain inputs
+   scan_out              out   8              scan chain outputs
+   ====================  ====  =====  ======  =========================================
 
 Lane 0 carries the earliest sample.
 Input I is in the low byte of a lane and output I in the low ten bits.
@@ -140,28 +140,28 @@ resets are asserted.
 
 .. table:: Register fields
 
-   ===========  ======  ==========  ================================================
-   register     bits    field       meaning
-   ===========  ======  ==========  ================================================
-   STATUS       0       active      the active set
-   STATUS       1       ready       the shadow set is committed and ready
-   STATUS       2       switch_wait a switch block waits for the shadow set
-   STATUS       3       clk_req     as ``status_clk_req``
-   STATUS       4       main_ready  the main end of the crossings is out of reset
-   STATUS       5       set_broken  a lone ``rst_n`` may have lost shadow writes
-   STATUS       6       locked      a commit is accepted and the swap not yet seen
-   STATUS       8       err_len     sticky: a block's tag length differs from its set's
-   STATUS       9       err_stream  sticky: a stream rule was broken
-   STATUS       10      err_overlap sticky: a block's overlap was N or more
-   CLEAR        5       set_broken  writing 1 clears the flag
-   CLEAR        10:8    errors      writing 1 clears the flag
-   SET_LENGTH   3:0     length      the length code the set's coefficients are for
-   LENGTH[L]    9:0     overlap     V, a multiple of 4; bits 1:0 read as 0
-   LENGTH[L]    19:16   oshift      output shift, 0 to 15
-   SHIFT[L]     3k+2:3k shift_k     pass shift of pass k, 0 to 7, for k = 0 to 9
-   COEF[w][s]   11:0    i           I of slot s of coefficient word w (Q1.11)
-   COEF[w][s]   27:16   q           Q of slot s of coefficient word w (Q1.11)
-   ===========  ======  ==========  ================================================
+   ===========  ======  ============  ====================================================
+   register     bits    field         meaning
+   ===========  ======  ============  ====================================================
+   STATUS       0       active        the active set
+   STATUS       1       ready         the shadow set is committed and ready
+   STATUS       2       switch_wait   a switch block waits for the shadow set
+   STATUS       3       clk_req       as ``status_clk_req``
+   STATUS       4       main_ready    the main end of the crossings is out of reset
+   STATUS       5       set_broken    a lone ``rst_n`` may have lost shadow writes
+   STATUS       6       locked        a commit is accepted and the swap not yet seen
+   STATUS       8       err_len       sticky: a block's tag length differs from its set's
+   STATUS       9       err_stream    sticky: a stream rule was broken
+   STATUS       10      err_overlap   sticky: a block's overlap was N or more
+   CLEAR        5       set_broken    writing 1 clears the flag
+   CLEAR        10:8    errors        writing 1 clears the flag
+   SET_LENGTH   3:0     length        the length code the set's coefficients are for
+   LENGTH[L]    9:0     overlap       V, a multiple of 4; bits 1:0 read as 0
+   LENGTH[L]    19:16   oshift        output shift, 0 to 15
+   SHIFT[L]     3k+2:3k  shift_k       pass shift of pass k, 0 to 7, for k = 0 to 9
+   COEF[w][s]   11:0    i             I of slot s of coefficient word w (Q1.11)
+   COEF[w][s]   27:16   q             Q of slot s of coefficient word w (Q1.11)
+   ===========  ======  ============  ====================================================
 
 Unlisted bits read as 0 and ignore writes.
 The sticky flags in STATUS are cleared by ``hresetn``, and ``set_broken``

@@ -40,7 +40,7 @@ The length code is the value of ``in_len``.
    8     1,024  4 4 4 4 4         5       1,280
    ====  =====  ================  ======  ===========================
 
-Codes 9 to 15 are invalid (see `Stream rules`_).
+Codes 9 to 15 are invalid (see the interface specification, section Stream rules).
 
 Number formats
 ==============

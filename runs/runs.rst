@@ -9,29 +9,30 @@ Areas are standard cells without the macros.
 
 .. table:: Runs
 
-   ==================  =================  ==============  =============  ===========  =====  ========  =====  ============
-   run                 stage reached      WNS (ps)        TNS (ns)       hold (ps)    ovfl   DRC       area   record
-   ==================  =================  ==============  =============  ===========  =====  ========  =====  ============
-   synth-area-script   synthesis          --              --             --           --     --        15,912 synth_abc_script.rst
-   synth-speed-script  synthesis          --              --             --           --     --        14,119 synth_abc_script.rst
-   synth               synthesis          --              --             --           --     --        16,558 synth_abc_script.rst
-   place-plain         global placement   -1,509          -1,315         --           --     --        16,661 global_place_timing.rst
-   place-first         detailed placement -45.2           -1.87          +10.0        --     --        17,614 place_first.rst
-   place-second        detailed placement +20.0           0              +10.0        --     --        17,544 place_second.rst
-   ci                  detailed placement -1,672          -693            --           --     --        17,571  ci_placement.rst
-   cts-trial-stock     clock tree         -16.3 (a)       --             --           --     --        --     cts_trial.rst
-   cts-trial-split     clock tree         +20.8           0              +10.0        --     --        18,789 cts_trial.rst
-   flow-first          global route       -60.8 (b)       -0.06          +10.0        26,402 --        18,869 flow_first.rst
-   flow-first-grid     detailed route (d) -17.9 (c)       -0.02          +9.3         0      --        18,906 flow_first.rst
-   flow-freeze         scan stitching     +19.9           0              +10.0        --     --        17,552 flow_first.rst
-   ==================  =================  ==============  =============  ===========  =====  ========  =====  ============
+   ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
+   run                 stage reached       WNS (ps)   TNS (ns)  hold (ps)  ovfl    DRC  area    record
+   ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
+   synth-area-script   synthesis           --         --        --         --      --   15,912  synth_abc_script.rst
+   synth-speed-script  synthesis           --         --        --         --      --   14,119  synth_abc_script.rst
+   synth               synthesis           --         --        --         --      --   16,558  synth_abc_script.rst
+   place-plain         global placement    -1,509     -1,315    --         --      --   16,661  global_place_timing.rst
+   place-first         detailed placement  -45.2      -1.87     +10.0      --      --   17,614  place_first.rst
+   place-second        detailed placement  +20.0      0         +10.0      --      --   17,544  place_second.rst
+   ci                  detailed placement  -1,672     -693      --         --      --   17,571  ci_placement.rst
+   cts-trial-stock     clock tree          -16.3 (a)  --        --         --      --   --      cts_trial.rst
+   cts-trial-split     clock tree          +20.8      0         +10.0      --      --   18,789  cts_trial.rst
+   flow-first          global route        -60.8 (b)  -0.06     +10.0      26,402  --   18,869  flow_first.rst
+   flow-first-grid     detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --   18,906  flow_first.rst
+   flow-freeze         scan stitching      +19.9      0         +10.0      --      --   17,552  flow_first.rst
+   ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
 
-(a) stopped during hold repair.
-(b) after the clock tree; global routing did not converge.
-(c) the first run's tree on the thinned bank grid, after repair on
-global-route parasitics; overflow after the extra iterations (11,528 in
-the first pass).
-(d) stopped at 20% of the first iteration, for time.
+The letters mark runs that ended early or were judged apart:
+run (a) was stopped during hold repair, run (b) is timed after the clock
+tree because its global routing did not converge, run (c) is the first
+run's tree on the thinned bank grid after repair on global-route
+parasitics, whose overflow is counted after the extra iterations (11,528
+in the first pass), and (d) marks detailed routing stopped at 20% of the
+first iteration, for time.
 
 Overflow is the global router's first-pass total, in tracks; DRC counts
 come from detailed routing, which no run has reached yet (--).

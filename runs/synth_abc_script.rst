@@ -11,12 +11,12 @@ full-adder map.
 
 .. table:: Synthesis, ABC script
 
-   ===========  ========  ==========  =====  =========  ================
-   ABC script   cells     area um2    BUF    INV        logic cells
-   ===========  ========  ==========  =====  =========  ================
-   area         140,174   20,968      13,668 36,176     90,197
-   speed        122,196   19,175      13,549 30,196     78,318
-   ===========  ========  ==========  =====  =========  ================
+   ===========  ========  ==========  ======  =========  ================
+   ABC script   cells     area um2    BUF     INV        logic cells
+   ===========  ========  ==========  ======  =========  ================
+   area         140,174   20,968      13,668  36,176     90,197
+   speed        122,196   19,175      13,549  30,196     78,318
+   ===========  ========  ==========  ======  =========  ================
 
 Areas include the ten macros (5,056 um2).
 The speed script gave fewer cells and less area, so the flow uses it
