@@ -140,28 +140,28 @@ resets are asserted.
 
 .. table:: Register fields
 
-   ===========  ======  ============  ====================================================
-   register     bits    field         meaning
-   ===========  ======  ============  ====================================================
-   STATUS       0       active        the active set
-   STATUS       1       ready         the shadow set is committed and ready
-   STATUS       2       switch_wait   a switch block waits for the shadow set
-   STATUS       3       clk_req       as ``status_clk_req``
-   STATUS       4       main_ready    the main end of the crossings is out of reset
-   STATUS       5       set_broken    a lone ``rst_n`` may have lost shadow writes
-   STATUS       6       locked        a commit is accepted and the swap not yet seen
-   STATUS       8       err_len       sticky: a block's tag length differs from its set's
-   STATUS       9       err_stream    sticky: a stream rule was broken
-   STATUS       10      err_overlap   sticky: a block's overlap was N or more
-   CLEAR        5       set_broken    writing 1 clears the flag
-   CLEAR        10:8    errors        writing 1 clears the flag
-   SET_LENGTH   3:0     length        the length code the set's coefficients are for
-   LENGTH[L]    9:0     overlap       V, a multiple of 4; bits 1:0 read as 0
-   LENGTH[L]    19:16   oshift        output shift, 0 to 15
-   SHIFT[L]     3k+2:3k  shift_k       pass shift of pass k, 0 to 7, for k = 0 to 9
-   COEF[w][s]   11:0    i             I of slot s of coefficient word w (Q1.11)
-   COEF[w][s]   27:16   q             Q of slot s of coefficient word w (Q1.11)
-   ===========  ======  ============  ====================================================
+   ==========  =======  ===========  ===================================================
+   register    bits     field        meaning
+   ==========  =======  ===========  ===================================================
+   STATUS      0        active       the active set
+   STATUS      1        ready        the shadow set is committed and ready
+   STATUS      2        switch_wait  a switch block waits for the shadow set
+   STATUS      3        clk_req      as ``status_clk_req``
+   STATUS      4        main_ready   the main end of the crossings is out of reset
+   STATUS      5        set_broken   a lone ``rst_n`` may have lost shadow writes
+   STATUS      6        locked       a commit is accepted and the swap not yet seen
+   STATUS      8        err_len      sticky: a block's tag length differs from its set's
+   STATUS      9        err_stream   sticky: a stream rule was broken
+   STATUS      10       err_overlap  sticky: a block's overlap was N or more
+   CLEAR       5        set_broken   writing 1 clears the flag
+   CLEAR       10:8     errors       writing 1 clears the flag
+   SET_LENGTH  3:0      length       the length code the set's coefficients are for
+   LENGTH[L]   9:0      overlap      V, a multiple of 4; bits 1:0 read as 0
+   LENGTH[L]   19:16    oshift       output shift, 0 to 15
+   SHIFT[L]    3k+2:3k  shift_k      pass shift of pass k, 0 to 7, for k = 0 to 9
+   COEF[w][s]  11:0     i            I of slot s of coefficient word w (Q1.11)
+   COEF[w][s]  27:16    q            Q of slot s of coefficient word w (Q1.11)
+   ==========  =======  ===========  ===================================================
 
 Unlisted bits read as 0 and ignore writes.
 The sticky flags in STATUS are cleared by ``hresetn``, and ``set_broken``
