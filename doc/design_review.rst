@@ -2,12 +2,10 @@
 Beechwood-CDEQ design review
 ===============================
 
-The plan of the slice was reviewed before design work by reviewers who had
-only the requirements and the plan.
-Each row is a fault shown by a concrete case, with its fix and the test or
-run that covers it.
+Each row is a fault in the plan of the slice, shown by a concrete case,
+with its fix and the test or run that covers it.
 Rows marked "architecture change" were found later, in work on the
-specification or from a second reading of the plan, and are reviewed the
+specification or from a second reading of the plan, and are written up the
 same way.
 
 .. table:: Findings
@@ -57,7 +55,7 @@ same way.
           inverse pass needs W^(16 a + ...) for
           four outputs from one coefficient read
    CD-15  ``rst_n`` falls 100 ps before a ``clk``     serious   two more ``clk`` flops after the reset      bench run mreset; crossings
-          edge; flops with different path delays               synchronizer; ``in_ready`` and
+          edge; flops with different path delays                synchronizer; ``in_ready`` and
           take the reset on different edges and a               ``out_valid`` are cleared on the edge the
           shadow write lands at a half-cleared                  logic enters reset; architecture change
           address
@@ -79,7 +77,7 @@ same way.
 Sound as planned
 ================
 
-The reviewers worked through these and found no fault: the cycle table
+These parts of the plan were worked through and showed no fault: the cycle table
 and the 2,720-cycle transform at 1,024 points, the bank map (no conflict
 and exactly N/16 words per bank at every length, pass and beat), the
 natural-order output of the in-place forward and reverse-order inverse
