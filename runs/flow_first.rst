@@ -193,3 +193,34 @@ It was stopped there, since the iteration would not have ended within
 this session and its memory was growing towards the machine's 47 GB while
 the continuous-integration check ran beside it.
 The next run should route on fewer threads, or alone.
+
+Own checks on the trial
+-----------------------
+
+``flow/vt_mix.tcl`` on the trial's ``grt.odb`` (fill included):
+
+.. code-block:: text
+
+   all_cells 315916
+   all_slvt_pct 2.76
+   all_rvt_pct 61.15
+   logic_cells 141848
+   logic_slvt_pct 2.82
+   logic_rvt_pct 62.11
+
+``flow/clock_report.tcl`` on ``grt_repaired.odb``, one corner a session,
+with parasitics estimated from placement:
+
+.. table:: Clock tree of the thinned-grid trial
+
+   ======  ============  ============  ==========  =============  ==========
+   corner  clk latest    clk earliest  clk skew    hclk latest    hclk skew
+   ======  ============  ============  ==========  =============  ==========
+   SS      555.5 ps      348.0 ps      207.5 ps    248.4 ps       38.2 ps
+   TT      425.9 ps      267.4 ps      158.6 ps    190.0 ps       32.2 ps
+   FF      357.5 ps      222.0 ps      135.5 ps    158.9 ps       29.8 ps
+   ======  ============  ============  ==========  =============  ==========
+
+The Vt mix meets both limits.
+``clk`` misses the 350 ps insertion limit at every corner and the 80 ps
+skew limit everywhere; ``hclk`` meets both.
