@@ -224,3 +224,14 @@ with parasitics estimated from placement:
 The Vt mix meets both limits.
 ``clk`` misses the 350 ps insertion limit at every corner and the 80 ps
 skew limit everywhere; ``hclk`` meets both.
+
+The scan shift simulation (``tests/scan_shift/run.sh``) on the netlist of
+the frozen RTL's stitched database, before the clock tree, passed every
+chain in about 20 minutes:
+
+.. code-block:: text
+
+   chain 0 clock clk length 1682 cycles 1682 inversion even checked 3398 mismatches 0 unknown 0 PASS
+   chain 2 clock clk length 1683 cycles 1683 inversion odd checked 3400 mismatches 0 unknown 0 PASS
+   chain 7 clock hclk length 487 cycles 487 inversion odd checked 1008 mismatches 0 unknown 0 PASS
+   SCAN-SHIFT PASS
