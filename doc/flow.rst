@@ -209,9 +209,28 @@ and ``repair_design`` buffers those nets.
 ``clock_tree_synthesis`` then builds both trees from ``BUFx4``, ``BUFx8``
 and ``BUFx12`` in LVT, with a ``BUFx12`` root, sink clustering and clock
 wires estimated on M5.
-Each macro clock pin joins the nearest leaf of the ungated ``clk`` tree, a
-tree buffer with no clock gate above it that drives only register clock
-pins.
+A macro clock pin loads 25 fF, so two banks on one shared leaf came 90 to
+120 ps after that leaf's registers.
+Each macro therefore gets a ``BUFx12`` LVT buffer of its own beside its
+clock pin edge, fed from the net of the ungated ``clk`` tree (a net whose
+driver has only buffers between it and the port) that brings the macro's
+pins nearest the median register arrival at SS.
+The feed is chosen from an estimate (the feed's arrival, 40 ps for the
+buffer and 0.5 ps per um of distance), corrected for each macro by what the
+timer measured, in three rounds, and each macro keeps the feed that
+measured nearest.
+
+The tree builder balances gated against free branches coarsely: at SS,
+with estimated parasitics, the ``clk`` registers spread from 323.4 to
+413.1 ps on the frozen RTL's placement.
+``flow/clock_balance.tcl`` then walks the tree from the root and puts
+``BUFx4`` LVT delay buffers in front of the clock input of the highest
+tree cell (buffer or clock gate) whose whole subtree is early, until no
+sink is more than 70 ps ahead of the latest, while no subtree's latest pin
+passes the latest of the tree.
+On that placement ten delay buffers in three rounds gave 344.3 to
+413.1 ps (run ``cts-balance``, run record "Macro clock buffers and clock
+balancing").
 The SDC is read again with ``::clock_tree_built`` set, so that clocks are
 propagated and port budgets follow the tree, and ``scan_en`` is released
 so that shift paths get their hold buffers.

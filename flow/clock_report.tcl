@@ -62,7 +62,9 @@ if {[info exists ::env(FLOW_SPEF)]} {
   read_spef $out/reports/clock_$corner.spef
   set parasitics openrcx
 } else {
+  # clock wires as the flow estimates them, on M5 where the trunks run
   source $platform/setRC.tcl
+  set_wire_rc -clock -layer M5
   estimate_parasitics -placement
   set parasitics estimate_placement
 }

@@ -38,9 +38,11 @@ detailed_placement
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
-# leaves of the ungated register tree
-# a leaf is a tree buffer on the clk path with no clock gate above it that
-# drives only register clock pins
+# macro clock pins
+# a macro clock pin loads 25 fF, so the macros of a shared leaf came 90 to
+# 120 ps after its registers; each macro gets an LVT buffer of its own beside
+# its clock pins, fed from the net of the ungated register tree that brings
+# its pins nearest the median register arrival at the slow corner
 proc ungated_tree_buffer {inst} {
   while {1} {
     set net [[$inst findITerm A] getNet]
@@ -59,43 +61,159 @@ proc ungated_tree_buffer {inst} {
     set inst $driver
   }
 }
-set leaves {}
+set dbu [$block getDbUnitsPerMicron]
+set candidates {}
 foreach inst [$block getInsts] {
-  if {![string match clkbuf* [$inst getName]]} {
+  if {![string match BUF* [[$inst getMaster] getName]] || [[$inst findITerm A] getNet] eq "NULL"} {
     continue
   }
   set net [[$inst findITerm Y] getNet]
-  set registers 1
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match SDF* [[[$iterm getInst] getMaster] getName]]} {
-      set registers 0
-    }
-  }
-  if {$registers && [ungated_tree_buffer $inst]} {
+  if {$net ne "NULL" && [$net getSigType] eq "CLOCK" && [ungated_tree_buffer $inst]} {
     set box [$inst getBBox]
-    lappend leaves [list $net [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    lappend candidates [list $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] \
+      [$inst getName]/Y]
   }
 }
-if {[llength $leaves] == 0} {
-  error "no ungated leaf of the clk tree was found for the macros"
+if {[llength $candidates] == 0} {
+  error "no ungated net of the clk tree was found for the macros"
 }
-set joined {}
-foreach iterm $macro_pins {
-  set pin [$iterm getBBox]
-  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
-  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
-  set best ""
-  foreach leaf $leaves {
-    lassign $leaf net x0 y0 x1 y1
-    set distance [expr {abs(($x0 + $x1) / 2 - $x) + abs(($y0 + $y1) / 2 - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+proc clk_register_median {} {
+  set arrivals {}
+  foreach pin [all_registers -clock_pins] {
+    if {[lmap clock [get_property $pin clocks] {get_name $clock}] eq "clk" &&
+        [get_property [sta::Pin_instance $pin] ref_name] ni [list $::bank_master $::store_master]} {
+      lappend arrivals [get_property $pin arrival_max_rise]
     }
   }
-  $iterm connect $best
-  lappend joined "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$best getName] [format %.1f [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]"
+  set arrivals [lsort -real $arrivals]
+  return [lindex $arrivals [expr {[llength $arrivals] / 2}]]
 }
+set target [clk_register_median]
+puts "macro clock: median clk register arrival [format %.1f $target] ps"
+
+# one buffer a macro, beside its clock pin edge outside the halo
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_buffers {}
+set index 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins [lsearch -all -inline -regexp [lmap iterm $macro_pins {
+    expr {[$iterm getInst] eq $inst ? $iterm : ""}}] {.}]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $pins {
+    set box [$iterm getBBox]
+    incr x [expr {([$box xMin] + [$box xMax]) / 2}]
+    incr y [expr {([$box yMin] + [$box yMax]) / 2}]
+  }
+  set x [expr {$x / [llength $pins]}]
+  set y [expr {$y / [llength $pins]}]
+  set buffer [odb::dbInst_create $block $macro_buffer_master clkbuf_macro_$index]
+  set net [odb::dbNet_create $block clknet_macro_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm Y] connect $net
+  foreach iterm $pins {
+    $iterm connect $net
+  }
+  set box [$inst getBBox]
+  set offset [expr {int(($macro_halo + 2.0) * $dbu)}]
+  if {$x - [$box xMin] < [$box xMax] - $x} {
+    set bx [expr {max([$box xMin] - $offset, 0)}]
+  } else {
+    set bx [expr {[$box xMax] + $offset}]
+  }
+  $buffer setLocation $bx $y
+  $buffer setPlacementStatus PLACED
+  lappend macro_buffers [list $buffer $pins $x $y 0.0]
+  incr index
+}
+if {[llength $macro_buffers] == 0} {
+  error "no macro clock pin was found"
+}
+
+# pick a feed by an estimate of arrival plus a wire term, correct each
+# macro's estimate by what the timer measured, three rounds, and keep for
+# each macro the feed that measured nearest the median
+set wire_ps_per_um 0.5
+set buffer_ps 40.0
+set feed_arrival [dict create]
+foreach candidate $candidates {
+  dict set feed_arrival [lindex $candidate 3] [get_property [get_pins [lindex $candidate 3]] arrival_max_rise]
+}
+proc connect_feed {buffer net} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+}
+proc macro_latest {pins} {
+  set latest 0.0
+  foreach iterm $pins {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  return $latest
+}
+set best_feed [dict create]
+for {set round 0} {$round < 3} {incr round} {
+  set updated {}
+  foreach entry $macro_buffers {
+    lassign $entry buffer pins x y correction
+    set best ""
+    foreach candidate $candidates {
+      lassign $candidate net cx cy driver
+      set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+      set estimate [expr {[dict get $feed_arrival $driver] + $buffer_ps + $wire_ps_per_um * $distance + $correction}]
+      set error [expr {abs($estimate - $target)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $net
+        set best_error $error
+        set best_estimate [expr {$estimate - $correction}]
+      }
+    }
+    connect_feed $buffer $best
+    lappend updated [list $buffer $pins $x $y $correction $best_estimate]
+  }
+  estimate_parasitics -placement
+  set macro_buffers {}
+  foreach entry $updated {
+    lassign $entry buffer pins x y correction estimate
+    set latest [macro_latest $pins]
+    set net [[$buffer findITerm A] getNet]
+    puts "macro clock: round $round [$buffer getName] from [$net getName] [format %.1f $latest] ps"
+    if {![dict exists $best_feed $buffer] || abs($latest - $target) < [lindex [dict get $best_feed $buffer] 1]} {
+      dict set best_feed $buffer [list $net [expr {abs($latest - $target)}]]
+    }
+    lappend macro_buffers [list $buffer $pins $x $y [expr {$latest - $estimate}]]
+  }
+}
+foreach entry $macro_buffers {
+  lassign $entry buffer
+  connect_feed $buffer [lindex [dict get $best_feed $buffer] 0]
+}
+estimate_parasitics -placement
+
+set joined {}
+foreach entry $macro_buffers {
+  lassign $entry buffer pins
+  set latest [macro_latest $pins]
+  puts "macro clock: [$buffer getName] from [[[$buffer findITerm A] getNet] getName] [format %.1f $latest] ps"
+  foreach iterm $pins {
+    lappend joined "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$buffer getName] [[[$buffer findITerm A] getNet] getName] [format %.1f $latest]"
+  }
+}
+puts "macro clock: target [format %.1f $target] ps"
+
+source flow/clock_balance.tcl
 estimate_parasitics -placement
 detailed_placement
 write_db $out/cts_tree.odb
@@ -104,4 +222,5 @@ set summary [open $out/cts_tree.txt w]
 foreach line $joined {
   puts $summary "macro_clock_pin $line"
 }
+puts $summary "balance_delay_buffers $balance_count"
 close $summary

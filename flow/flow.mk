@@ -71,7 +71,7 @@ FLOW_TIMED = flow/common.tcl flow/corners.tcl flow/cells.tcl flow/reports.tcl fl
 $(FLOW_OUT)/stitched.odb: $(FLOW_OUT)/placed.odb flow/stitch.tcl $(FLOW_TIMED)
 	$(call FLOW_RUN,stitch)
 
-$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/stitched.odb flow/cts.tcl flow/cts_repair.tcl $(FLOW_TIMED)
+$(FLOW_OUT)/cts.odb: $(FLOW_OUT)/stitched.odb flow/cts.tcl flow/clock_balance.tcl flow/gate_split.tcl flow/cts_repair.tcl $(FLOW_TIMED)
 	$(call FLOW_RUN,cts)
 	$(call FLOW_RUN,cts_repair)
 

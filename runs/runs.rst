@@ -24,6 +24,7 @@ Areas are standard cells without the macros.
    flow-first          global route        -60.8 (b)  -0.06     +10.0      26,402  --   18,869  flow_first.rst
    flow-first-grid     detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --   18,906  flow_first.rst
    flow-freeze         scan stitching      +19.9      0         +10.0      --      --   17,552  flow_first.rst
+   cts-balance         clock tree          +20.3      0         +10.0      --      --   18,518  cts_balance.rst
    ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
 
 The letters mark runs that ended early or were judged apart:
