@@ -60,5 +60,8 @@ Skew at SS now meets 80 ps with estimated wires.
 The insertion delay at SS (413.2 ps) still misses 350 ps, because the
 tree is eight to nine stages deep at about 35 ps a stage and its first
 buffer already sits at 90 ps behind the port's driving cell.
-TT and FF were not read with the M5 estimate, and nothing here was
-routed; the routed database's extracted figures are the ones that count.
+Read the same way at TT and FF, ``clk`` passes both targets: latest
+304.2 ps and skew 56.1 ps at TT, 245.0 ps and 47.7 ps at FF (``hclk``
+168.0 and 24.0 ps at TT).
+Nothing here was routed; the routed database's extracted figures are the
+ones that count.
