@@ -23,7 +23,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RUN = mkdir -p $(FLOW_OUT)/logs && \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds vt-mix clock-report scan-shift check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds views vt-mix clock-report scan-shift check-floorplan ci-flow clean-flow
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -95,6 +95,16 @@ $(FLOW_OUT)/final/cdeq_slice.gds: $(FLOW_OUT)/final/cdeq_slice.odb
 	cp $(FLOW_OUT)/final/cdeq_slice.def $(FLOW_ORFS_RESULTS)/6_final.def
 	$(FLOW_ORFS) ASAP7_USE_VT="RVT LVT SLVT" do-gds
 	cp $(FLOW_ORFS_RESULTS)/6_final.gds $@
+
+# hand-off views, one corner a session, the slow one first for the
+# extraction that the others read
+views: $(FLOW_OUT)/final/cdeq_slice.gds
+	mkdir -p $(FLOW_OUT)/views $(FLOW_OUT)/logs
+	rm -f $(FLOW_OUT)/views/cdeq_slice.spef
+	for corner in SS TT FF; do \
+	  CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
+	    -log $(FLOW_OUT)/logs/views_$$corner.log flow/views.tcl || exit 1; \
+	done
 
 # own checks of the final database
 FLOW_FINAL_DB = $(FLOW_OUT)/final/cdeq_slice.odb
