@@ -1,6 +1,10 @@
 include = ["signoff/cdeq_slice.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
+# 131,000 cells and 170,000 fill cells: every tool gets three times its
+# time-out
+patience = 3
+
 # -D flow=FOLDER judges another run of the flow
 [vars]
 flow = "build/flow"
