@@ -91,7 +91,7 @@ $(FLOW_OUT)/final/cdeq_slice.odb: $(FLOW_OUT)/eco.odb flow/final.tcl flow/common
 # the platform's klayout script streams the final def with every flavour's
 # cell layouts; the fake macros have no layout, hence GDS_ALLOW_EMPTY
 $(FLOW_OUT)/final/cdeq_slice.gds: $(FLOW_OUT)/final/cdeq_slice.odb
-	mkdir -p $(FLOW_ORFS_RESULTS)
+	mkdir -p $(FLOW_ORFS_RESULTS) $(FLOW_ORFS_WORK)/logs/asap7/cdeq_slice/base
 	cp $(FLOW_OUT)/final/cdeq_slice.def $(FLOW_ORFS_RESULTS)/6_final.def
 	$(FLOW_ORFS) ASAP7_USE_VT="RVT LVT SLVT" do-gds
 	cp $(FLOW_ORFS_RESULTS)/6_final.gds $@
