@@ -39,8 +39,8 @@ sdc = ["constraints/cdeq_slice_shift.sdc"]
 # AHB-Lite subordinate inputs that the slice ignores
 [[allow]]
 what = "unread_input"
-names = ["hburst", "hmastlock", "hprot"]
-reason = "the slice answers every transfer as a single one and has no protection or lock, so burst, protection and lock are ignored, as the interface specification allows an AHB-Lite subordinate"
+names = ["hburst", "hmastlock", "hprot", "htrans[0]"]
+reason = "the slice answers every transfer as a single one and has no protection or lock, so burst, protection and lock are ignored, as the interface specification allows an AHB-Lite subordinate; htrans[1] alone tells an active transfer (NONSEQ or SEQ) from IDLE or BUSY, which are answered alike, so htrans[0] is not read"
 
 # clock-domain crossings
 [[crossing]]

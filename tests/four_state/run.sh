@@ -74,13 +74,13 @@ if [ -n "$SOURCES" ]; then
   NETLISTS="$NETLISTS $BUILD_DIR/elaborated.v"
 fi
 
-# The kit ships Verilog models of its R cells only.  An L cell has the function of
-# the R cell of the same name, so each design file is simulated with L renamed to R.
+# The kit ships Verilog models of its R cells only.  An L or SL cell has the function
+# of the R cell of the same name, so each design file is simulated with both renamed to R.
 count=0
 DESIGN=""
 for file in $NETLISTS; do
   count=$((count + 1))
-  sed 's/_ASAP7_75t_L\b/_ASAP7_75t_R/g' "$file" > "$BUILD_DIR/design_$count.v" ||
+  sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' "$file" > "$BUILD_DIR/design_$count.v" ||
     fail "cannot copy $file"
   DESIGN="$DESIGN $BUILD_DIR/design_$count.v"
 done
