@@ -241,7 +241,11 @@ Routing
 -------
 
 Global routing uses M2 to M7 for signals and M4 to M7 for clocks, with a
-0.25 capacity adjustment on every layer but M6.
+capacity adjustment of 0.5 on M2, 0.35 on M3, none on M6 and 0.25 on the
+others.
+With 0.25 on M2 and M3 the first detailed-routing pass left 39,045
+violations, four fifths of them on M2, while M5 and M7 were barely used
+(run record "Frozen RTL to detailed routing").
 M6 has no cell pins and is the only horizontal signal layer over a bank,
 whose obstructions cover M1 to M4, so it keeps its whole capacity.
 With the stock adjustment there, the first routing pass left thousands of
@@ -254,6 +258,7 @@ detailed routing, so that no decap is placed against a finished wire and
 every gap gets fill of its neighbours' implant, and the database is saved
 as ``grt.odb``.
 Detailed routing runs to 64 iterations with a fixed seed.
+It held 41 GB on this design, so it runs alone on the machine.
 The kit's LEFs have no antenna rules, so ``check_antennas`` finds nothing,
 and the repair loop after routing stays idle unless it does.
 The routed database is written before extraction, which drops the

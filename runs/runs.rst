@@ -23,8 +23,9 @@ Areas are standard cells without the macros.
    cts-trial-split     clock tree          +20.8      0         +10.0      --      --   18,789  cts_trial.rst
    flow-first          global route        -60.8 (b)  -0.06     +10.0      26,402  --   18,869  flow_first.rst
    flow-first-grid     detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --   18,906  flow_first.rst
-   flow-freeze         scan stitching      +19.9      0         +10.0      --      --   17,552  flow_first.rst
    cts-balance         clock tree          +20.3      0         +10.0      --      --   18,518  cts_balance.rst
+   flow-freeze (e)     detailed route      -7.3       -0.07     -5.3       0       --   18,891  flow_freeze.rst
+   flow-clean (f)      global route        +13.1      0         +7.0       0       --   18,564  flow_freeze.rst
    ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
 
 The letters mark runs that ended early or were judged apart:
@@ -34,6 +35,15 @@ run's tree on the thinned bank grid after repair on global-route
 parasitics, whose overflow is counted after the extra iterations (11,528
 in the first pass), and (d) marks detailed routing stopped at 20% of the
 first iteration, for time.
+Run (e) is the frozen RTL's run at 6e20cfd, timed at global route; its
+detailed routing left 39,045 violations after the first pass (the DRC
+column counts only finished passes) and was stopped in the second, and
+its global-routed database was streamed to GDS as ``flow-grt`` for the
+whole sign-off run.
+Run (f) is the clean build at 70c60bf, with the clock stage's macro
+buffers and balancing, continued at 5a316c8 (global routing with more of
+M2 and M3 held back); it had not been detail routed when this table was
+written.
 
 Overflow is the global router's first-pass total, in tracks; DRC counts
 come from detailed routing, which no run has reached yet (--).
