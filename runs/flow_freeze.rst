@@ -70,7 +70,11 @@ On ``flow-clean``'s tree it moved demand as follows, with no overflow:
    M7     11,929       17,902
    =====  ===========  ===========
 
-Whether detailed routing then converges has not been run.
+Detailed routing of ``flow-clean`` was started on six threads as a
+probe and stopped for time at 30% of its first pass, where it counted
+6,962 violations against ``flow-freeze``'s 8,958 at the same point
+(16 minutes in, 31 GB).
+Whether it converges has not been seen.
 
 Whole sign-off run on the global-routed database
 ------------------------------------------------
