@@ -9,8 +9,10 @@ source flow/reports.tcl
 
 # detailed route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+# a marker report after every pass shows where the violations gather
 proc route_details {} {
-  detailed_route -output_drc $::out/route_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
+  detailed_route -output_drc $::out/route_drc.rpt -drc_report_iter_step 1 \
+    -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 route_details
 
