@@ -73,6 +73,9 @@ SLVT cells are added only by timing repair after placement.
 The stock adder map is left out and ABC maps adders with the rest of the
 logic.
 ``DFFHQx4`` is excluded because it has no scan twin.
+The platform's make runs with one job here, because its rule for
+``1_2_yosys.v`` and ``1_2_yosys.sdc`` names two targets for one recipe,
+and a parallel make once started two syntheses in the same folder.
 
 Floorplan
 ---------
@@ -280,6 +283,14 @@ without fill.
 the cell layouts of all three threshold voltages.
 The fake macros have no layout, so ``GDS_ALLOW_EMPTY`` lets them stand
 empty.
+
+``make views`` writes the hand-off views from the final database: an
+abstract LEF, the SPEF extracted once, and a timing model for each of the
+SS, TT and FF corners, each in an OpenROAD session of its own, because
+with several corners loaded the fast model takes the slow clock-to-output.
+The models are written from a copy of the functional SDC without
+``set_driving_cell``, since the top drives the ports and a model would
+otherwise count the driving cell's delay into every arc.
 
 Power sources
 -------------

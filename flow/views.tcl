@@ -26,9 +26,21 @@ if {![file exists $spef]} {
 }
 read_spef $spef
 
-# the top drives the ports, so the model carries no driving cell
+# the top drives the ports, so the model carries no driving cell: a run-time
+# copy of the constraints leaves set_driving_cell out, since a timing model
+# otherwise counts the driving cell's delay into every arc
 set ::clock_tree_built 1
-read_sdc constraints/cdeq_slice_func.sdc
+set sdc_in [open constraints/cdeq_slice_func.sdc]
+set sdc_out [open $out/views/model_$corner.sdc w]
+foreach line [split [read $sdc_in] "\n"] {
+  if {![string match "set_driving_cell *" [string trim $line]]} {
+    puts $sdc_out $line
+  }
+}
+close $sdc_in
+close $sdc_out
+read_sdc $out/views/model_$corner.sdc
+file delete $out/views/model_$corner.sdc
 set_input_transition 0 [all_inputs]
 write_timing_model -library_name cdeq_slice_$corner $out/views/cdeq_slice_$corner.lib
 
