@@ -10,9 +10,14 @@ source flow/reports.tcl
 # detailed route
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 # a marker report after every pass shows where the violations gather
+# FLOW_ROUTE_ITERATIONS bounds the passes for a run that must end in time
+set route_iterations 64
+if {[info exists ::env(FLOW_ROUTE_ITERATIONS)]} {
+  set route_iterations $::env(FLOW_ROUTE_ITERATIONS)
+}
 proc route_details {} {
   detailed_route -output_drc $::out/route_drc.rpt -drc_report_iter_step 1 \
-    -droute_end_iter 64 -or_seed 1 -verbose 1
+    -droute_end_iter $::route_iterations -or_seed 1 -verbose 1
 }
 route_details
 
