@@ -153,3 +153,48 @@ parasitics) read:
    =====  ===================  ===================
 
 The insertion delay at SS is the one clock figure that misses.
+
+Detailed routing of flow-clean
+------------------------------
+
+Detailed routing of ``flow-clean``'s global-route database at d81e7fa ran
+on twelve threads alone on the machine.
+Pin access took about 10 minutes, and the first pass 49 minutes (9 h 20
+min of CPU).
+``DRT-0199`` counted 30,815 violations after it.
+The largest groups, from the router's table by type and layer (smaller
+entries left out):
+
+.. table:: flow-clean, first pass, largest violation groups
+
+   ==============  =====  =====  ======================
+   type            M2     M3     other layers
+   ==============  =====  =====  ======================
+   eolKeepOut      9,987
+   Recheck         5,271  3,137
+   Short           1,875         M6 461
+   EOL             1,491
+   Metal Spacing   657    1,481
+   CutSpcTbl                     V3 345, V4 273, V5 203
+   ==============  =====  =====  ======================
+
+.. table:: First pass of detailed routing
+
+   ===================  =============  =============
+   figure               flow-freeze    flow-clean
+   ===================  =============  =============
+   violations           39,045         30,815
+   of them on M2        about 29,000   19,281
+   router memory        41.3 GB        40.7 GB
+   ===================  =============  =============
+
+The wires came to 924,347 um (M2 189k, M3 254k, M4 243k, M5 74k, M6 153k,
+M7 10.6k um) with 1,355,563 vias.
+The router peaked at 43.5 GB, so it runs alone on this machine, and its
+memory hardly changes with the thread count (an earlier ten-thread start
+stood at 39.5 GB at 90% of the first pass).
+The machine was replaced during the second pass, so no routed database
+came from this run; ``flow-full`` rebuilds the same stages from a clean
+checkout and bounds detailed routing to the first pass
+(``FLOW_ROUTE_ITERATIONS=0``) so that the rest of the flow and the whole
+sign-off can run in one session.

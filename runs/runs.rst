@@ -9,24 +9,28 @@ Areas are standard cells without the macros.
 
 .. table:: Runs
 
-   ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
-   run                 stage reached       WNS (ps)   TNS (ns)  hold (ps)  ovfl    DRC  area    record
-   ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
-   synth-area-script   synthesis           --         --        --         --      --   15,912  synth_abc_script.rst
-   synth-speed-script  synthesis           --         --        --         --      --   14,119  synth_abc_script.rst
-   synth               synthesis           --         --        --         --      --   16,558  synth_abc_script.rst
-   place-plain         global placement    -1,509     -1,315    --         --      --   16,661  global_place_timing.rst
-   place-first         detailed placement  -45.2      -1.87     +10.0      --      --   17,614  place_first.rst
-   place-second        detailed placement  +20.0      0         +10.0      --      --   17,544  place_second.rst
-   ci                  detailed placement  -1,672     -693      --         --      --   17,571  ci_placement.rst
-   cts-trial-stock     clock tree          -16.3 (a)  --        --         --      --   --      cts_trial.rst
-   cts-trial-split     clock tree          +20.8      0         +10.0      --      --   18,789  cts_trial.rst
-   flow-first          global route        -60.8 (b)  -0.06     +10.0      26,402  --   18,869  flow_first.rst
-   flow-first-grid     detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --   18,906  flow_first.rst
-   cts-balance         clock tree          +20.3      0         +10.0      --      --   18,518  cts_balance.rst
-   flow-freeze (e)     detailed route      -7.3       -0.07     -5.3       0       --   18,891  flow_freeze.rst
-   flow-clean (f)      global route        +13.1      0         +7.0       0       --   18,564  flow_freeze.rst
-   ==================  ==================  =========  ========  =========  ======  ===  ======  =======================
+   ==================  ==================  =========  ========  =========  ======  ======  ======  =======================
+   run                 stage reached       WNS (ps)   TNS (ns)  hold (ps)  ovfl    DRC     area    record
+   ==================  ==================  =========  ========  =========  ======  ======  ======  =======================
+   synth-area-script   synthesis           --         --        --         --      --      15,912  synth_abc_script.rst
+   synth-speed-script  synthesis           --         --        --         --      --      14,119  synth_abc_script.rst
+   synth               synthesis           --         --        --         --      --      16,558  synth_abc_script.rst
+   place-plain         global placement    -1,509     -1,315    --         --      --      16,661  global_place_timing.rst
+   place-first         detailed placement  -45.2      -1.87     +10.0      --      --      17,614  place_first.rst
+   place-second        detailed placement  +20.0      0         +10.0      --      --      17,544  place_second.rst
+   ci                  detailed placement  -1,672     -693      --         --      --      17,571  ci_placement.rst
+   cts-trial-stock     clock tree          -16.3 (a)  --        --         --      --      --      cts_trial.rst
+   cts-trial-split     clock tree          +20.8      0         +10.0      --      --      18,789  cts_trial.rst
+   flow-first          global route        -60.8 (b)  -0.06     +10.0      26,402  --      18,869  flow_first.rst
+   flow-first-grid     detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --      18,906  flow_first.rst
+   cts-balance         clock tree          +20.3      0         +10.0      --      --      18,518  cts_balance.rst
+   flow-freeze (e)     detailed route      -7.3       -0.07     -5.3       0       39,045  18,891  flow_freeze.rst
+   flow-clean (f)      detailed route      +13.1      0         +7.0       0       30,815  18,564  flow_freeze.rst
+   cts-exp2            clock tree          +17.2      0         +10.0      --      --      18,481  cts_trials.rst
+   cts-exp3            clock tree          --         --        --         --      --      --      cts_trials.rst
+   cts-exp4            clock tree          --         --        --         --      --      --      cts_trials.rst
+   cts-exp5            clock tree          --         --        --         --      --      --      cts_trials.rst
+   ==================  ==================  =========  ========  =========  ======  ======  ======  =======================
 
 The letters mark runs that ended early or were judged apart:
 run (a) was stopped during hold repair, run (b) is timed after the clock
@@ -36,16 +40,19 @@ parasitics, whose overflow is counted after the extra iterations (11,528
 in the first pass), and (d) marks detailed routing stopped at 20% of the
 first iteration, for time.
 Run (e) is the frozen RTL's run at 6e20cfd, timed at global route; its
-detailed routing left 39,045 violations after the first pass (the DRC
-column counts only finished passes) and was stopped in the second, and
-its global-routed database was streamed to GDS as ``flow-grt`` for the
-whole sign-off run.
+detailed routing left 39,045 violations after the first pass and was
+stopped in the second, and its global-routed database was streamed to
+GDS as ``flow-grt`` for the whole sign-off run.
 Run (f) is the clean build at 70c60bf, with the clock stage's macro
 buffers and balancing, continued at 5a316c8 (global routing with more of
-M2 and M3 held back); it had not been detail routed when this table was
-written.
+M2 and M3 held back) and detail routed at d81e7fa until the machine was
+replaced during the second pass; its timing columns are from global
+route.
+The ``cts-exp`` runs are trials of the clock stage on ``flow-clean``'s
+stitched database, of which only exp2's repair figures were kept.
 
-Overflow is the global router's first-pass total, in tracks; DRC counts
-come from detailed routing, which no run has reached yet (--).
+Overflow is the global router's first-pass total, in tracks.
+DRC is the detailed router's violation count after its last finished
+pass (-- where none finished).
 The place-plain and ci runs have no timing repair, so their slacks show
 the unbuffered netlist and are no measure of the design's timing.
