@@ -261,7 +261,12 @@ detailed routing, so that no decap is placed against a finished wire and
 every gap gets fill of its neighbours' implant, and the database is saved
 as ``grt.odb``.
 Detailed routing runs to 64 iterations with a fixed seed.
-It held 41 GB on this design, so it runs alone on the machine.
+``FLOW_ROUTE_ITERATIONS`` lowers the last iteration's index, so that
+``FLOW_ROUTE_ITERATIONS=0`` stops after the first pass and saves the
+database with whatever violations remain.
+The first pass takes about an hour on twelve threads, after ten minutes
+of pin access, and the router holds 41 to 44 GB on this design whatever
+its thread count, so it runs alone on the machine.
 The kit's LEFs have no antenna rules, so ``check_antennas`` finds nothing,
 and the repair loop after routing stays idle unless it does.
 The routed database is written before extraction, which drops the
