@@ -50,7 +50,7 @@ FORCE:
 
 # one job: the platform's rule writes 1_2_yosys.v and 1_2_yosys.sdc as two
 # targets of one recipe, so a parallel make ran synthesis twice in one folder
-$(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk constraints/cdeq_slice_func.sdc
+$(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk flow/synth_memories.tcl constraints/cdeq_slice_func.sdc
 	$(FLOW_ORFS) -j1 synth
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(FLOW_ORFS_WORK)/reports/asap7/cdeq_slice/base/synth_stat.txt $(FLOW_OUT)/synth_stat.txt

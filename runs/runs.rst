@@ -30,6 +30,8 @@ Areas are standard cells without the macros.
    cts-exp3            clock tree          --         --        --         --      --      --      cts_trials.rst
    cts-exp4            clock tree          --         --        --         --      --      --      cts_trials.rst
    cts-exp5            clock tree          --         --        --         --      --      --      cts_trials.rst
+   rtl-base            floorplan           --         --        --         --      --      --      rtl_compare.rst
+   rtl-memories        floorplan           --         --        --         --      --      --      rtl_compare.rst
    ==================  ==================  =========  ========  =========  ======  ======  ======  =======================
 
 The letters mark runs that ended early or were judged apart:

@@ -1,0 +1,111 @@
+Comparison with the RTL and memory mapping
+==========================================
+
+The sign-off's ``rtl`` check compares the final netlist with the RTL
+register by register.
+On ``flow-grt`` it found 2,861 of 12,077 registers whose next states
+differ, with 218 RTL and 351 netlist registers left without a partner,
+while ``equiv`` (final against synthesized netlist) and the bench on both
+netlists passed.
+So the difference arises in synthesis.
+
+Runs ``rtl-base`` and ``rtl-memories`` reproduced the check without a
+layout: ``make synth floorplan`` at d81e7fa, with the floorplan database
+copied to the final database's place, then ``signoff run
+signoff/cdeq_slice.toml --only rtl``.
+The floorplan database already holds the scan ports, which the RTL has
+tied off, so the comparison ran as on the full layout (about five minutes
+a run on two cores).
+
+Cause
+-----
+
+``read_slang`` makes a memory of every unpacked array that a clocked
+process writes (``position``, ``code_at``, ``fixed``, ``direct_re`` and
+others).
+The hierarchical branch of ORFS's synthesis then runs ``synth -run
+:fine``, whose memory passes merge the words of a memory whose ports all
+have constant addresses into one wide word, and the flip-flops are later
+named by bit of that word.
+The sign-off's reader maps the same memories word by word, so the names
+no longer agree:
+
+.. code-block:: text
+
+   netlist  u_read_seq.position[0][13]
+   RTL      u_read_seq.position[1][3]
+
+Most such bits get no partner, and some pair with a register that holds
+other bits (``u_twiddle_seq.position[0][0]`` was reported as differing).
+The registers that they feed then read as unmatched, and the recoded state
+machines (``u_ahb_if.phase``, ``u_block_ctrl.engine_state``) and the AHB
+FIFO behind them stayed unmatched too.
+
+.. table:: Registers without a partner in rtl-base
+
+   ================================================  =====  =======
+   class                                             RTL    netlist
+   ================================================  =====  =======
+   memory words merged into wide words               140    120
+   read ports of the length table                    17     25
+   recoded state machines                            6      10
+   same name on both sides, not paired               17     17
+   merged duplicates                                 4      0
+   constant (``u_out_stage.last_beat``)              3      0
+   flattening aliases, merged or constant bits       28     8
+   ================================================  =====  =======
+
+Fix
+---
+
+``flow/synth_memories.tcl`` runs ``memory_collect`` and ``memory_map``
+through ORFS's ``SYNTH_CANONICALIZE_TCL`` hook, right after the RTL is
+read, so that every array becomes registers word by word before synthesis
+can widen it.
+``SYNTH_ARGS`` can't reach the hierarchical branch's first ``synth``
+call, and ``read_slang --no-implicit-memories`` flattens each array into
+one vector, whose names still disagree (tried on a small module).
+
+.. table:: rtl check before and after
+
+   =====================  =================  =================
+   figure                 rtl-base           rtl-memories
+   =====================  =================  =================
+   registers that differ  2,837 of 11,992    532 of 12,524
+   differs / unmatched    13 / 2,824         174 / 358
+   undecided              17                 12
+   no partner, RTL        215                9
+   no partner, netlist    180                2
+   synthesized cells      127,230            127,758
+   cell area (um2)        21,637.1           21,728.2
+   =====================  =================  =================
+
+The gate-level bench passed on ``rtl-memories``' synthesized netlist and
+on the netlist of its floorplan database (``signoff run --only gatesim``,
+24 of 24 items).
+The length tables are now mapped as logic too, so ``block_len`` is again
+a register of its own name; whether its ``[[retimed]]`` entry is still
+needed was not tested.
+
+What is left
+------------
+
+Every remaining point lies in ``u_butterfly``: the 174 differing
+registers are words 3 and 7 of ``slot_sum`` and ``slot_carry``, and most
+of the unmatched ones are the butterfly's outputs and words 0 and 1.
+They sit behind ``slot_negate`` and ``slot_carry_in``, which are
+duplicates in the RTL (each ``slot_negate`` bit equals ``inverse_stage``
+or its inverse, and each ``slot_carry_in`` equals bit 0 of its
+``slot_carry`` word); synthesis keeps four of the eight ``slot_negate``
+flip-flops and none of ``slot_carry_in``.
+Tracing the netlist by hand found the right flip-flop on each of those
+words, and a random simulation of the butterfly alone, RTL against the
+new netlist with the kit's cell models, showed no difference in 5,418
+cycles, while the same netlist with one ``slot_negate`` input inverted
+differed in 1,086 of 1,459 cycles.
+This points at the matching of merged duplicates, not at a synthesis
+fault, but it is not a proof, and the check still fails on them.
+
+Not run: placement, routing and timing of the new netlist.
+The fix entered the flow after ``flow-full`` had been synthesized, so
+that run still carries the wide-word names.
