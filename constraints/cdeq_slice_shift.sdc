@@ -65,9 +65,10 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # main reset
 set_input_delay {*}$outside 0 [get_ports rst_n]
 
-# rst_n is asynchronous and clears the reset synchronizers directly, so it
-# is bounded to one main-clock period and has no hold or removal check
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
+# test_mode takes rst_n past the synchronizers to every register that it
+# clears, and the tester changes it at most once a shift cycle, so it is
+# bounded to one shift period and has no hold check
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
 set_false_path -hold -from [get_ports rst_n]
 
 # scan data
