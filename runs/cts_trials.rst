@@ -70,9 +70,65 @@ Findings
 - A strong buffer at the port adds a stage and makes the tree later.
 - Larger gate clusters make the gated branches deeper, not shallower.
 
+Rebalanced trees
+----------------
+
+A second set of trials read the tree stage by stage on ``flow-full``'s
+stitched database (the same placement as ``flow-clean``).
+Without their delay buffers, the gated branches' mean arrivals lie
+between 311 and 379 ps, and the spread comes from the tree above the
+gates: the gates' clock inputs arrive from 230 to 296 ps, while every
+branch spends 75 to 90 ps below its gate.
+The latest branches are dense engine gates under two last-level buffers
+that drive 13 and 11 leaves.
+The tree builder pads every branch up to the latest branch's mean
+(about 379 ps) with whole delay buffers, which lands 35 ps past that
+mean on the latest pins.
+
+The change that helped replaces that padding with the flow's own
+balancing:
+
+- the tree builder's delay buffers on ``clk`` are removed after the
+  build,
+- the top buffer of the ungated registers moves beside the clock port,
+  so that the port's driving cell drives only the short wire to the
+  root,
+- ``flow/clock_balance.tcl`` runs before the macro buffers join the
+  leaves (a leaf that fed a macro buffer kept its early registers from
+  being padded), with six rounds and a step of 26 ps, which matches the
+  measured stages better than 22 ps,
+- gates are split at 40 registers instead of 48, since a gate of 41
+  spread registers put 20 ps of wire on the then latest pin.
+
+.. table:: clk at SS, estimated parasitics, rebalanced trees
+
+   ================  ===========  ========  ==========  =====
+   run               clock cells  latest    earliest    skew
+   ================  ===========  ========  ==========  =====
+   base              LVT          414.3     342.0       72.3
+   lvt-rebalance2    LVT          393.2     337.4       55.8
+   slvt-rebalance2   SLVT         335.8     286.1       49.7
+   ================  ===========  ========  ==========  =====
+
+``slvt-rebalance2`` read 258.6 ps and 44.2 ps at TT and 217.6 ps and
+41.8 ps at FF; ``hclk`` became later (240.6 ps at SS against 232.0) but
+passes.
+After the repair session it kept 335.3 ps at SS, with setup at +2.0 ps
+(12 endpoints inside the 20 ps margin, against +20.3 ps for the base),
+hold at FF +10.0 ps, 1,587 hold buffers against 2,486, and 130,265
+cells (18,456.2 um2, 4.2% SLVT).
+Its worst setup path launches through one engine gate and captures
+through another 56 ps earlier.
+
+Trials that failed the cap: gates driving their registers directly
+(ICGx5, 440.5 ps, skew 100.9 ps), ``-clustering_unbalance_ratio 0.5``
+(441.5 ps, and 427.0 ps with its delay buffers removed, skew 134.5 ps),
+and the padding change without the reordering and the smaller split
+(387.9 ps LVT, 350.1 ps SLVT with skew 97.5 ps).
+
 Nothing from these trials is in the flow yet.
-The cap needs the gated branches made shallower (fewer levels between the
-root and the clock gates, and fewer below them), since the ungated branch
-is only padded to their depth; SLVT cells alone are not enough, and an
-SLVT tree also departs from the plan's LVT tree, so it waits for a change
-that reaches the cap.
+With LVT cells no change reached the cap, and the extracted reading of
+``flow-full``'s tree (394.3 ps) was only 20 ps below its estimate.
+The SLVT rebalanced tree reaches it with estimated wires, at the cost of
+setup margin and of a departure from the plan's LVT tree, and has not
+been routed.

@@ -9,30 +9,33 @@ Areas are standard cells without the macros.
 
 .. table:: Runs
 
-   ==================  ==================  =========  ========  =========  ======  ======  ======  =======================
-   run                 stage reached       WNS (ps)   TNS (ns)  hold (ps)  ovfl    DRC     area    record
-   ==================  ==================  =========  ========  =========  ======  ======  ======  =======================
-   synth-area-script   synthesis           --         --        --         --      --      15,912  synth_abc_script.rst
-   synth-speed-script  synthesis           --         --        --         --      --      14,119  synth_abc_script.rst
-   synth               synthesis           --         --        --         --      --      16,558  synth_abc_script.rst
-   place-plain         global placement    -1,509     -1,315    --         --      --      16,661  global_place_timing.rst
-   place-first         detailed placement  -45.2      -1.87     +10.0      --      --      17,614  place_first.rst
-   place-second        detailed placement  +20.0      0         +10.0      --      --      17,544  place_second.rst
-   ci                  detailed placement  -1,672     -693      --         --      --      17,571  ci_placement.rst
-   cts-trial-stock     clock tree          -16.3 (a)  --        --         --      --      --      cts_trial.rst
-   cts-trial-split     clock tree          +20.8      0         +10.0      --      --      18,789  cts_trial.rst
-   flow-first          global route        -60.8 (b)  -0.06     +10.0      26,402  --      18,869  flow_first.rst
-   flow-first-grid     detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --      18,906  flow_first.rst
-   cts-balance         clock tree          +20.3      0         +10.0      --      --      18,518  cts_balance.rst
-   flow-freeze (e)     detailed route      -7.3       -0.07     -5.3       0       39,045  18,891  flow_freeze.rst
-   flow-clean (f)      detailed route      +13.1      0         +7.0       0       30,815  18,564  flow_freeze.rst
-   cts-exp2            clock tree          +17.2      0         +10.0      --      --      18,481  cts_trials.rst
-   cts-exp3            clock tree          --         --        --         --      --      --      cts_trials.rst
-   cts-exp4            clock tree          --         --        --         --      --      --      cts_trials.rst
-   cts-exp5            clock tree          --         --        --         --      --      --      cts_trials.rst
-   rtl-base            floorplan           --         --        --         --      --      --      rtl_compare.rst
-   rtl-memories        floorplan           --         --        --         --      --      --      rtl_compare.rst
-   ==================  ==================  =========  ========  =========  ======  ======  ======  =======================
+   ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
+   run                  stage reached       WNS (ps)   TNS (ns)  hold (ps)  ovfl    DRC     area    record
+   ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
+   synth-area-script    synthesis           --         --        --         --      --      15,912  synth_abc_script.rst
+   synth-speed-script   synthesis           --         --        --         --      --      14,119  synth_abc_script.rst
+   synth                synthesis           --         --        --         --      --      16,558  synth_abc_script.rst
+   place-plain          global placement    -1,509     -1,315    --         --      --      16,661  global_place_timing.rst
+   place-first          detailed placement  -45.2      -1.87     +10.0      --      --      17,614  place_first.rst
+   place-second         detailed placement  +20.0      0         +10.0      --      --      17,544  place_second.rst
+   ci                   detailed placement  -1,672     -693      --         --      --      17,571  ci_placement.rst
+   cts-trial-stock      clock tree          -16.3 (a)  --        --         --      --      --      cts_trial.rst
+   cts-trial-split      clock tree          +20.8      0         +10.0      --      --      18,789  cts_trial.rst
+   flow-first           global route        -60.8 (b)  -0.06     +10.0      26,402  --      18,869  flow_first.rst
+   flow-first-grid      detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --      18,906  flow_first.rst
+   cts-balance          clock tree          +20.3      0         +10.0      --      --      18,518  cts_balance.rst
+   flow-freeze (e)      detailed route      -7.3       -0.07     -5.3       0       39,045  18,891  flow_freeze.rst
+   flow-clean (f)       detailed route      +13.1      0         +7.0       0       30,815  18,564  flow_freeze.rst
+   cts-exp2             clock tree          +17.2      0         +10.0      --      --      18,481  cts_trials.rst
+   cts-exp3             clock tree          --         --        --         --      --      --      cts_trials.rst
+   cts-exp4             clock tree          --         --        --         --      --      --      cts_trials.rst
+   cts-exp5             clock tree          --         --        --         --      --      --      cts_trials.rst
+   rtl-base             floorplan           --         --        --         --      --      --      rtl_compare.rst
+   rtl-memories         floorplan           --         --        --         --      --      --      rtl_compare.rst
+   cts-lvt-rebalance2   clock tree          --         --        --         --      --      --      cts_trials.rst
+   cts-slvt-rebalance2  clock tree          +2.0       0         +10.0      --      --      18,456  cts_trials.rst
+   flow-full (g)        detailed route      -18.1      -0.21     -8.3       0       31,875  18,572  flow_full.rst
+   ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
 
 The letters mark runs that ended early or were judged apart:
 run (a) was stopped during hold repair, run (b) is timed after the clock
@@ -50,8 +53,11 @@ buffers and balancing, continued at 5a316c8 (global routing with more of
 M2 and M3 held back) and detail routed at d81e7fa until the machine was
 replaced during the second pass; its timing columns are from global
 route.
-The ``cts-exp`` runs are trials of the clock stage on ``flow-clean``'s
-stitched database, of which only exp2's repair figures were kept.
+Run (g) is the clean build at d81e7fa with detailed routing bounded to
+its first pass; its timing columns are from the flow's own report on the
+routed database, and ``whole-full`` is the whole sign-off run on it.
+The ``cts-exp`` and ``cts-*-rebalance2`` runs are trials of the clock stage on ``flow-clean``'s
+stitched database, repaired only where the table gives slacks.
 
 Overflow is the global router's first-pass total, in tracks.
 DRC is the detailed router's violation count after its last finished
