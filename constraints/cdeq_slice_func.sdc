@@ -71,12 +71,19 @@ set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
 set_false_path -hold -from [get_ports rst_n]
 
 # scan data
-# the chains are idle in the mission mode, so zero budgets keep their ports
-# timed without an exception; chains 0 to 6 run on clk and chain 7 on hclk
-set_input_delay {*}$outside 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
-set_output_delay {*}$outside 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_input_delay {*}$fabric 0 [get_ports {scan_in[7]}]
-set_output_delay {*}$fabric 0 [get_ports {scan_out[7]}]
+# the chains are idle in the mission mode, so their ports get the input
+# stream's budget, which keeps them timed without an exception; chains 0 to
+# 6 run on clk and chain 7 on hclk
+set scan_clk_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set scan_clk_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$outside -max 355 $scan_clk_inputs
+set_input_delay {*}$outside -min 0 $scan_clk_inputs
+set_output_delay {*}$outside -max 355 $scan_clk_outputs
+set_output_delay {*}$outside -min 0 $scan_clk_outputs
+set_input_delay {*}$fabric -max 355 [get_ports {scan_in[7]}]
+set_input_delay {*}$fabric -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$fabric -max 355 [get_ports {scan_out[7]}]
+set_output_delay {*}$fabric -min 0 [get_ports {scan_out[7]}]
 
 # crossings
 # clk and hclk are asynchronous and meet only in synchronizers and the gray

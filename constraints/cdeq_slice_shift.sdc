@@ -63,12 +63,14 @@ set_output_delay {*}$fabric -max 1250 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
 
 # main reset
-set_input_delay {*}$outside 0 [get_ports rst_n]
-
 # test_mode takes rst_n past the synchronizers to every register that it
-# clears, and the tester changes it at most once a shift cycle, so it is
-# bounded to one shift period and has no hold check
-set_max_delay -ignore_clock_latency -from [get_ports rst_n] 10000
+# clears, so its bound counts from the port's edge, not from a register's
+# clock arrival, which would spend 360 ps of the period on the tree
+set_input_delay -clock clk 0 [get_ports rst_n]
+
+# rst_n is asynchronous, so it is bounded to one main-clock period and has
+# no hold or removal check
+set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
 set_false_path -hold -from [get_ports rst_n]
 
 # scan data

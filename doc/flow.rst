@@ -63,9 +63,9 @@ The two clocks are asynchronous.
 Every path between them, and every path from ``rst_n``, is bounded to
 889 ps by ``set_max_delay -ignore_clock_latency`` and has no hold check.
 In the shift mode ``test_mode`` takes ``rst_n`` past the reset
-synchronizers to every register that it clears, and the tester changes it
-at most once a shift cycle, so there its paths are bounded to one shift
-period (10 ns) instead.
+synchronizers to every register that it clears, so there its input delay
+counts from the clock's edge at the port, not from the mean register
+arrival, and the whole 889 ps is left to the reset net.
 
 Synthesis
 ---------

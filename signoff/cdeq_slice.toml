@@ -112,13 +112,13 @@ modes = ["shift"]
 input_ns = [0.0, 1.25]
 output_ns = [0.0, 1.25]
 
-# the chains are idle in the mission mode, where scan_in is not read and
-# scan_out is not used, so their ports carry zero budgets there
+# the chains are idle in the mission mode, so their ports take the input
+# stream's budget there
 [[timing.port]]
 name = ["scan_in", "scan_out"]
 modes = ["func"]
-input_ns = [0.0, 0.0]
-output_ns = [0.0, 0.0]
+input_ns = [0.0, 0.355]
+output_ns = [0.0, 0.355]
 
 [[coverage.exclude]]
 module = "ahb_if"
