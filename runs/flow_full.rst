@@ -137,9 +137,18 @@ The shift mode's ``rst_n`` bound was a constraint fault: with
 ``test_mode`` high, ``rst_n`` passes the synchronizers to every register
 that it clears, and the 889 ps bound of the mission mode does not hold
 for that net (1,913 endpoints).
-The shift constraints now bound it to one shift period, and the scan
-ports' zero budgets in the mission mode now have their
-``[[timing.port]]`` entry (4bcfd7c).
+A bound of one shift period, tried first (4bcfd7c), broke the
+specification's cap of 889 ps on ``set_max_delay`` (``limits/shift``), so
+the shift constraints now count the 889 ps from the port's edge instead
+of from the mean register arrival (b564159).
+The scan ports' zero budgets in the mission mode were refused too
+(a budget must be above zero), so they take the input stream's 355 ps
+there, in the constraints and in a ``[[timing.port]]`` entry.
+``signoff run --only slack,sdc,constrained,exceptions`` on the same
+build with b564159's configuration (run ``fix-check2``) then passed
+``sdc``, ``constrained`` and ``exceptions``, and read +38.8 ps on the
+shift mode's ``rst_n`` paths at SS; the other slack misses stayed as
+they were.
 The drop misses sit at the data banks; the twelve unbuffered inputs show
 that the flow inserts no port buffers; the clock slew miss lies on one
 configuration-register leaf.
