@@ -56,6 +56,10 @@ Timing after the first pass
 
 The worst setup path is the known broadcast of ``butterfly_inverse``
 into the butterfly's adders, now 18.1 ps short.
+The RTL registers ``rd_inverse`` four times (``mult_from_stream``,
+``butterfly_from_mult``, ``round_from_butterfly`` and
+``butterfly_inverse``), one copy for each group of muxes, but synthesis
+merges the equal registers, so one flip-flop drives all of them.
 One buffer of it (``u_butterfly/place17601``, BUFx2 with a fanout of 12)
 takes 129 ps.
 The same path starts late on its launch clock: ``clkbuf_leaf_84_clk``
