@@ -162,3 +162,24 @@ The own checks on the final database and netlist passed but the clock
 cap: the Vt mix (above), the scan shift through all eight chains (1,682
 to 1,683 flops on ``clk``, 487 on ``hclk``), and the four-state
 simulation (14 of 14 outputs known).
+
+Continuing detailed routing
+---------------------------
+
+A scratch run (``drt-cont``, not a flow stage and not committed) read
+``flow-full``'s routed database and called ``detailed_route`` again with
+the flow's layers, the same seed and ``-droute_end_iter 3`` on twelve
+threads, to see whether later passes can start from the saved first pass
+in a session of their own.
+All 137,526 signal nets still had their guides.
+The router started its first pass over the existing wires, stood at 36.3
+GB at 20% of it, and then stopped:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_butterfly/tree_part\[0\].total_rows\[52\]$_DFF_P_/D does not have access point
+
+That pin's net was not touched between the two runs.
+Destroying the wires of the nets that the router names and starting
+again is the known way past this message; it was not tried, so whether
+the remaining passes can resume from a saved database is still open.
