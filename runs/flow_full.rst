@@ -180,6 +180,19 @@ GB at 20% of it, and then stopped:
    [ERROR DRT-1231] Pin u_butterfly/tree_part\[0\].total_rows\[52\]$_DFF_P_/D does not have access point
 
 That pin's net was not touched between the two runs.
-Destroying the wires of the nets that the router names and starting
-again is the known way past this message; it was not tried, so whether
-the remaining passes can resume from a saved database is still open.
+A second attempt destroyed that net's wires first (``odb::dbWire_destroy``
+on ``u_butterfly/use_next[453]``) and got past the pin.
+Its first pass then counted 12,509 violations at 30% and 18,071 at 60%
+(43.6 GB, 16 minutes in) and stopped at 70% on three more pins without an
+access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_round_sat/out_re\[37\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_post_mult/partial_sum_re\[687\]$_DFF_P_/D does not have access point
+   [ERROR DRT-1231] Pin u_out_stage/g_return\[0\].g_entry\[3\].data\[63\]$_DFF_P_/D does not have access point
+
+So a later session can't simply resume the passes from the saved
+database: each such pin costs another attempt of about 20 minutes, and
+how many there are is not known.
+The runs were stopped there for time.
