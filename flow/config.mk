@@ -9,7 +9,7 @@ VERILOG_FILES ?= $(addprefix $(FLOW_ROOT)/,$(shell $(PYTHON_EXE) -c 'import json
 export VERILOG_FILES
 export SDC_FILE = $(FLOW_ROOT)/constraints/cdeq_slice_func.sdc
 export SYNTH_HDL_FRONTEND = slang
-export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_memories.tcl
+export SYNTH_CANONICALIZE_TCL = $(FLOW_ROOT)/flow/synth_canonicalize.tcl
 
 # macros
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \

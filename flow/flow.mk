@@ -11,8 +11,10 @@ FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/cdeq_slice/base
 FLOW_SOURCES = $(wildcard rtl/*.sv) $(FLOW_OUT)/files.txt
 
 # the platform sets DONT_USE_CELLS after the design's config, so the whole
-# list goes on make's command line; DFFHQx4 has no scan twin
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+# list goes on make's command line; DFFHQx4 has no scan twin, and the five
+# and six input AO cells put their pins on 54 nm steps within three M2
+# tracks, which left 44% of the first routing pass's M2 markers
+FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO221x* AO222x* AO32x*
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -50,7 +52,7 @@ FORCE:
 
 # one job: the platform's rule writes 1_2_yosys.v and 1_2_yosys.sdc as two
 # targets of one recipe, so a parallel make ran synthesis twice in one folder
-$(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk flow/synth_memories.tcl constraints/cdeq_slice_func.sdc
+$(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk flow/flow.mk flow/synth_canonicalize.tcl constraints/cdeq_slice_func.sdc
 	$(FLOW_ORFS) -j1 synth
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(FLOW_ORFS_WORK)/reports/asap7/cdeq_slice/base/synth_stat.txt $(FLOW_OUT)/synth_stat.txt
