@@ -13,7 +13,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # outline
-# the core holds the synthesized cells and the macros at the target utilization
+# fixed at the rtl freeze, where the synthesized cells and the macros came
+# to 52% of a 1.6:1 core; the utilization is reported against it
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -25,11 +26,8 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
-
-# width on the 0.432 um grid of sites and M5 tracks, height in pairs of rows
-set core_width [expr {0.432 * ceil(sqrt($core_target * $aspect) / 0.432)}]
-set core_height [expr {0.54 * ceil($core_target / $core_width / 0.54)}]
+set core_width 258.768
+set core_height 162.000
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -98,18 +96,36 @@ foreach inst [concat $stores $banks] {
 }
 
 # pins
-set store_bottom [expr {$y1 - $store_height - $macro_halo}]
-set in_pins [get_ports {in_valid in_ready in_data[*] in_first in_len[*] in_switch}]
-set out_pins [get_ports {out_valid out_ready out_data[*] out_first out_last}]
-set south_pins [get_ports {hclk hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock
-  hwdata[*] hready hreadyout hresp hrdata[*] status_* scan_en test_mode scan_in[*] scan_out[*]}]
-set middle [expr {$die_width / 2}]
-
-set_io_pin_constraint -pin_names $in_pins -region left:[expr {$core_margin + 2}]-$store_bottom
-set_io_pin_constraint -pin_names $out_pins -region right:[expr {$core_margin + 2}]-$store_bottom
-set_io_pin_constraint -pin_names $south_pins -region bottom:*
-set_io_pin_constraint -pin_names [get_ports {clk rst_n}] -region top:[expr {$middle - 2}]-[expr {$middle + 2}]
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2 -min_distance 2 -min_distance_in_tracks
+# the pin order is the array integrator's; each pin goes on its track at
+# the position that the order gives, with the stock pin shape
+set pin_depth 0.084
+set pin_width 0.024
+set ordered {}
+set order [open flow/pin_order.csv]
+foreach line [split [read $order] "\n"] {
+  if {$line eq "" || [string match "#*" $line] || [string match "pin,*" $line]} {
+    continue
+  }
+  lassign [split $line ,] pin edge layer position
+  switch $edge {
+    west  {set location [list [expr {$pin_depth / 2}] $position]; set size [list $pin_depth $pin_width]}
+    east  {set location [list [expr {$die_width - $pin_depth / 2}] $position]; set size [list $pin_depth $pin_width]}
+    south {set location [list $position [expr {$pin_depth / 2}]]; set size [list $pin_width $pin_depth]}
+    north {set location [list $position [expr {$die_height - $pin_depth / 2}]]; set size [list $pin_width $pin_depth]}
+    default {error "pin order: $pin has no edge $edge"}
+  }
+  if {[$block findBTerm $pin] eq "NULL"} {
+    error "pin order: $pin is no port of the design"
+  }
+  place_pin -pin_name $pin -layer $layer -location $location -pin_size $size -placed_status
+  lappend ordered $pin
+}
+close $order
+foreach bterm [$block getBTerms] {
+  if {[$bterm getName] ni $ordered && [$bterm getSigType] ni {POWER GROUND}} {
+    error "pin order: port [$bterm getName] is missing"
+  }
+}
 
 # taps
 # rows are cut around the macros by the same keep-out
