@@ -4,7 +4,7 @@ PYTHON ?= python3
 SIGNOFF_CONFIG := signoff/cdeq_slice.toml
 BUILD := build
 
-.PHONY: all model cases cases-check bench bench-ci early four-state four-state-synth ci signoff
+.PHONY: all model cases cases-check bench bench-ci early four-state four-state-synth four-state-final ci signoff
 
 all: bench
 
@@ -44,6 +44,16 @@ four-state-synth: ci-flow
 # simulation, flow to placement, floorplan targets, early sign-off
 ci: model cases-check bench-ci four-state four-state-synth early
 
-# the whole sign-off on the flow's final database and GDS, both modes
+four-state-final: $(FLOW_FINAL_DB)
+	BUILD_DIR=$(BUILD)/four_state_final tests/four_state/run.sh $(FLOW_OUT)/final/cdeq_slice.v
+
+# the whole sign-off on the flow's final database and GDS, both modes, and
+# the own checks on the same database; every part runs, and any failure
+# fails the target
 signoff: gds
-	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/full || status=1; \
+	for check in vt-mix clock-report scan-shift four-state-final; do \
+	  $(MAKE) --no-print-directory $$check || status=1; \
+	done; \
+	exit $$status

@@ -3,9 +3,9 @@
 # highest tree cell whose whole subtree is early gets delay buffers in front
 # of its clock input; arrivals are the slow corner's on clk
 set balance_skew_ps 70.0
-set balance_rounds 3
-set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set balance_delay_ps 22.0
+set balance_rounds 6
+set balance_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_SL]
+set balance_delay_ps 26.0
 set balance_count 0
 
 # clock cells of clk with their clock input pins

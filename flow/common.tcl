@@ -18,8 +18,11 @@ set clock_layers {M4 M7}
 
 # placement and repair, margins in ps
 set place_density 0.66
+set cell_padding 1
 set setup_margin 20
 set hold_margin 10
+set eco_setup_margin 5
+set eco_hold_margin 5
 
 # scan
 set clk_chains 7
@@ -27,7 +30,7 @@ set hclk_chains 1
 
 # threshold voltages, rvt first
 set vt_flavours {R L SL}
-set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4*}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQx4* AO221x* AO222x* AO32x*}
 
 # instances of one master, in name order
 proc instances_of {master_name} {

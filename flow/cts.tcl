@@ -32,15 +32,42 @@ source flow/gate_split.tcl
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
-# lvt tree
+# slvt tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
   -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
 
+# the tree builder pads each branch to the latest branch's mean arrival with
+# whole delay buffers and overshot it by 35 ps on the latest pins;
+# clock_balance.tcl pads the early branches of clk instead
+set delay_buffers {}
+foreach inst [$block getInsts] {
+  if {[string match *delaybuf_*_clk [$inst getName]]} {
+    lappend delay_buffers [$inst getName]
+  }
+}
+remove_buffers {*}$delay_buffers
+
+# the free branch is early by some 140 ps and gets its delay in front of its
+# top buffer, which goes beside the clock port, so that the port's weak
+# driving cell drives only the wire to the root
+set port_box [[$block findBTerm clk] getBBox]
+set core [$block getCoreArea]
+set x [expr {min(max([$port_box xMin], [$core xMin]), [$core xMax])}]
+set y [expr {min(max([$port_box yMin], [$core yMin]), [$core yMax])}]
+[$block findInst clkbuf_regs_0_clk] setLocation $x $y
+
+# the free registers are padded before the macros join their leaves, since a
+# leaf that fed a macro buffer kept its early registers from being padded
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+source flow/clock_balance.tcl
+
 # macro clock pins
 # a macro clock pin loads 25 fF, so the macros of a shared leaf came 90 to
-# 120 ps after its registers; each macro gets an LVT buffer of its own beside
+# 120 ps after its registers; each macro gets an SLVT buffer of its own beside
 # its clock pins, fed from the net of the ungated register tree that brings
 # its pins nearest the median register arrival at the slow corner
 proc ungated_tree_buffer {inst} {
@@ -95,7 +122,7 @@ set target [clk_register_median]
 puts "macro clock: median clk register arrival [format %.1f $target] ps"
 
 # one buffer a macro, beside its clock pin edge outside the halo
-set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set macro_buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
 set macro_buffers {}
 set index 0
 foreach inst [$block getInsts] {
@@ -213,7 +240,6 @@ foreach entry $macro_buffers {
 }
 puts "macro clock: target [format %.1f $target] ps"
 
-source flow/clock_balance.tcl
 estimate_parasitics -placement
 detailed_placement
 write_db $out/cts_tree.odb

@@ -18,6 +18,7 @@ read_sdc constraints/cdeq_slice_func.sdc
 unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_setup_and_hold $setup_margin $hold_margin
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -36,13 +36,31 @@ proc net_pins {} {
   return $pins
 }
 
+# shift-mode constraints for hold
+# the gates' test enable is released with scan_en, because OpenSTA passes no
+# clock edge through a gate that is held open and would leave its registers
+# untimed; hold does not depend on the period, so this covers the shift paths
+proc read_shift_constraints {} {
+  read_sdc constraints/cdeq_slice_shift.sdc
+  unset_case_analysis [get_ports {scan_en test_mode}]
+}
+proc read_func_constraints {} {
+  read_sdc constraints/cdeq_slice_func.sdc
+  unset_case_analysis [get_ports scan_en]
+}
+
 # repair round
-# with FLOW_ECO_REPAIR=1 the round runs when the routed design misses setup
-# or hold; new and resized cells are legalized around locked neighbours and
-# only the nets whose pins changed are routed again
+# the round repairs slew with a margin, setup at the slow corner and hold at
+# the fast one in the mission mode, then hold in the shift mode, and checks
+# the mission mode again; new and resized cells are legalized around locked
+# neighbours and only the nets whose pins changed are routed again
+# FLOW_ECO_REPAIR=0 leaves the routed database as it is
+read_shift_constraints
+set hold_shift_before [sta::worst_slack -min -corner fast]
+read_func_constraints
 set repaired 0
-set eco_repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
-if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $hold_slow_before < 0)} {
+set eco_repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
+if {$eco_repair} {
   set before [net_pins]
   set masters [dict create]
   foreach inst [$block getInsts] {
@@ -50,7 +68,12 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $hold_slow_before <
   }
   remove_fillers
   global_route -start_incremental
-  repair_setup_and_hold 0 0
+  repair_design -slew_margin 15 -cap_margin 10
+  repair_setup_and_hold $eco_setup_margin $eco_hold_margin
+  read_shift_constraints
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+  read_func_constraints
+  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
 
   # unchanged cells stay where they are
   set locked {}
@@ -62,6 +85,7 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $hold_slow_before <
       lappend locked $inst
     }
   }
+  set_placement_padding -global -left $cell_padding -right $cell_padding
   detailed_placement
   foreach inst $locked {
     $inst setPlacementStatus PLACED
@@ -69,17 +93,42 @@ if {$eco_repair && ($setup_before < 0 || $hold_before < 0 || $hold_slow_before <
   filler_placement $fill_masters
   global_connect
   set after [net_pins]
+  set changed {}
   dict for {name terms} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $terms} {
-      set net [$block findNet $name]
+      lappend changed $name
+    }
+  }
+  foreach name $changed {
+    set net [$block findNet $name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  set repaired [llength $changed]
+  global_route -end_incremental
+
+  # a detailed route on a routed database can stop on a pin without an
+  # access point (DRT-1231) on a net that the repair did not touch; that
+  # net's wires go too, and the route starts again
+  set attempts 0
+  while {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]} {
+    incr attempts
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {[llength $pins] == 0 || $attempts > 8} {
+      error "eco route: $message"
+    }
+    foreach {- pin} $pins {
+      set pin [string map {\\ ""} $pin]
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "eco route: [$net getName] rerouted for $pin"
       if {[$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      incr repaired
     }
   }
-  global_route -end_incremental
-  detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 
 # the database is written ahead of extraction, which drops the router's patches
@@ -89,13 +138,21 @@ if {$repaired > 0} {
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $out/eco.spef
   read_spef $out/eco.spef
+} else {
+  file copy -force $out/routed.spef $out/eco.spef
 }
 report_timing_summary $out/eco.rpt
+read_shift_constraints
+set hold_shift_after [sta::worst_slack -min -corner fast]
+report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded -digits 1 > $out/eco_shift.rpt
+read_func_constraints
 
 set summary [open $out/eco.txt w]
 puts $summary "setup_wns_before_ps [format %.1f $setup_before]"
 puts $summary "hold_wns_before_ps [format %.1f $hold_before]"
 puts $summary "hold_wns_slow_before_ps [format %.1f $hold_slow_before]"
+puts $summary "hold_wns_shift_before_ps [format %.1f $hold_shift_before]"
+puts $summary "hold_wns_shift_ps [format %.1f $hold_shift_after]"
 puts $summary "nets_rerouted $repaired"
 write_summary $summary
 close $summary

@@ -1,9 +1,10 @@
 # clock gate splitting
 # a gate with a large fanout is cloned into one gate per cluster of nearby
 # registers, so that the tree reaches every register through the same depth
-# and the gated branches need no delay buffers to match the free ones
-set split_fanout 48
-set split_master ICGx3_ASAP7_75t_L
+# and the gated branches need no delay buffers to match the free ones; a
+# gate of 41 spread registers had 20 ps of wire on a leaf, so 40 at most
+set split_fanout 40
+set split_master ICGx3_ASAP7_75t_SL
 
 proc split_clusters {sinks limit} {
   if {[llength $sinks] <= $limit} {
@@ -40,6 +41,7 @@ foreach gate [$block getInsts] {
     }
   }
   if {[llength $sinks] <= $split_fanout} {
+    $gate swapMaster [[ord::get_db] findMaster [string map {_75t_L _75t_SL} [[$gate getMaster] getName]]]
     continue
   }
 

@@ -32,6 +32,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/congestion.
 estimate_parasitics -global_routing
 repair_design
 global_route -start_incremental
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file $out/congestion_repair_design.rpt
 estimate_parasitics -global_routing
@@ -47,12 +48,5 @@ report_timing_summary $out/global_route.rpt
 set summary [open $out/global_route.txt w]
 write_summary $summary
 close $summary
-
-write_db $out/grt_repaired.odb
-
-# fill goes in ahead of the router, so that decaps can't crowd finished wires
-filler_placement $fill_masters
-check_placement -verbose
-global_connect
 
 write_db $out/grt.odb

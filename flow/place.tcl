@@ -13,14 +13,43 @@ foreach {cell pin} {TIELOx1_ASAP7_75t_R L TIEHIx1_ASAP7_75t_R H} {
   repair_tie_fanout -separation 0.5 [get_name [get_property $lib_cell library]]/$cell/$pin
 }
 
+# port buffers
+# buffer_ports skips inputs under case analysis (scan_en, test_mode), so
+# those get theirs from insert_buffer, beside the pin; the scan ports get
+# theirs when the chains are stitched
+buffer_ports -inputs -outputs
+set port_buffer BUFx4_ASAP7_75t_R
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {[$bterm getIoType] ne "INPUT" || [$net getSigType] ne "SIGNAL" || [$bterm getName] in {clk hclk}} {
+    continue
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 0} {
+    continue
+  }
+  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    continue
+  }
+  set box [$bterm getBBox]
+  set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu) / double($dbu)}]
+  set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu) / double($dbu)}]
+  insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
+    -buffer_name port_buffer_[$bterm getName]
+}
+
 # global placement
 # FLOW_PLACE_REPAIR=0 places without timing, for a quick check of the
-# floorplan and scan targets
+# floorplan and scan targets; FLOW_PLACE_TIMING_DRIVEN=0 places without the
+# timing-driven iterations and repairs after
 set repair [expr {![info exists ::env(FLOW_PLACE_REPAIR)] || $::env(FLOW_PLACE_REPAIR)}]
-if {$repair} {
-  global_placement -density $place_density -timing_driven -pad_left 1 -pad_right 1
+set timing_driven [expr {$repair && (![info exists ::env(FLOW_PLACE_TIMING_DRIVEN)] || $::env(FLOW_PLACE_TIMING_DRIVEN))}]
+if {$timing_driven} {
+  global_placement -density $place_density -timing_driven -pad_left $cell_padding -pad_right $cell_padding
 } else {
-  global_placement -density $place_density -pad_left 1 -pad_right 1
+  global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 }
 estimate_parasitics -placement
 if {$repair} {
@@ -36,6 +65,7 @@ if {$repair} {
 }
 
 # detailed placement
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 optimize_mirroring
 check_placement -verbose

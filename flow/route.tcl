@@ -31,6 +31,14 @@ while {[check_antennas] && $rounds < 3} {
 }
 check_antennas -report_file $out/antenna.rpt
 
+# fill
+# placed after routing, since 170,000 fill cells ahead of the router added
+# to its memory; they have no signal pins, so the routes stay as they are
+source flow/cells.tcl
+filler_placement $fill_masters
+check_placement -verbose
+global_connect
+
 # the database is written ahead of extraction, which drops the router's patches
 write_db $out/routed.odb
 define_process_corner -ext_model_index 0 X

@@ -175,6 +175,7 @@ unset_case_analysis [get_ports test_mode]
 estimate_parasitics -placement
 repair_design
 
+set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 check_placement -verbose
 global_connect
