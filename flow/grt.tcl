@@ -30,7 +30,7 @@ global_route -congestion_iterations 100 -congestion_report_file $out/congestion.
 
 # repair on global-route parasitics
 estimate_parasitics -global_routing
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 global_route -start_incremental
 set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement

@@ -30,14 +30,14 @@ foreach bterm [$block getBTerms] {
   if {[llength $loads] == 0} {
     continue
   }
-  if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+  if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
     continue
   }
   set box [$bterm getBBox]
   set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu) / double($dbu)}]
   set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu) / double($dbu)}]
   insert_buffer -net [$net getName] -buffer_cell $port_buffer -location [list $x $y] \
-    -buffer_name port_buffer_[$bterm getName]
+    -buffer_name port_buffer_[string map {[ _ ] _} [$bterm getName]]
 }
 
 # global placement
