@@ -96,6 +96,66 @@ It is fixed with the RTL freeze.
 The core width is rounded up to 0.432 um and its height to two rows
 (0.54 um), which puts the starting utilization just under 52%.
 
+Pins
+====
+
+The pins stand in the order that ``flow/pin_order.csv`` gives, which the
+floorplan reads in every run; ``flow/pin_order.py`` writes it.
+Each bus runs in bit order, bit 0 first, from south to north on the west
+and east edges and from west to east on the south edge, at a pitch of
+0.864 um.
+Every pin is a 0.024 x 0.084 um shape at the die edge, on M4 on the west
+and east edges and on M5 on the north and south edges, centred on a track.
+The position is the centre of the pin along its edge, measured from the
+die's south-west corner.
+The streams sit below the coefficient stores, centred in the free part of
+their edges.
+
+.. table:: Pin order
+
+   =======================  =====  =====  ==========================
+   pin                      edge   layer  position (um)
+   =======================  =====  =====  ==========================
+   ``in_ready``             west   M4     9.324
+   ``in_valid``             west   M4     10.188
+   ``in_first``             west   M4     11.052
+   ``in_switch``            west   M4     11.916
+   ``in_len[3:0]``          west   M4     12.780 (bit 0) to 15.372
+   ``in_data[63:0]``        west   M4     16.236 (bit 0) to 70.668
+   ``out_ready``            east   M4     4.140
+   ``out_valid``            east   M4     5.004
+   ``out_first``            east   M4     5.868
+   ``out_last``             east   M4     6.732
+   ``out_data[79:0]``       east   M4     7.596 (bit 0) to 75.852
+   ``scan_en``              south  M5     76.476
+   ``test_mode``            south  M5     77.340
+   ``scan_in[7:0]``         south  M5     78.204 (bit 0) to 84.252
+   ``scan_out[7:0]``        south  M5     85.116 (bit 0) to 91.164
+   ``hclk``                 south  M5     92.028
+   ``hresetn``              south  M5     92.892
+   ``hsel``                 south  M5     93.756
+   ``htrans[1:0]``          south  M5     94.620 (bit 0) to 95.484
+   ``hwrite``               south  M5     96.348
+   ``hsize[2:0]``           south  M5     97.212 (bit 0) to 98.940
+   ``hburst[2:0]``          south  M5     99.804 (bit 0) to 101.532
+   ``hprot[3:0]``           south  M5     102.396 (bit 0) to 104.988
+   ``hmastlock``            south  M5     105.852
+   ``hready``               south  M5     106.716
+   ``haddr[15:0]``          south  M5     107.580 (bit 0) to 120.540
+   ``hwdata[31:0]``         south  M5     121.404 (bit 0) to 148.188
+   ``hreadyout``            south  M5     149.052
+   ``hresp``                south  M5     149.916
+   ``hrdata[31:0]``         south  M5     150.780 (bit 0) to 177.564
+   ``status_clk_req``       south  M5     178.428
+   ``status_active_set``    south  M5     179.292
+   ``status_shadow_ready``  south  M5     180.156
+   ``status_switch_wait``   south  M5     181.020
+   ``status_error[2:0]``    south  M5     181.884 (bit 0) to 183.612
+   ``status_set_broken``    south  M5     184.476
+   ``clk``                  north  M5     130.044
+   ``rst_n``                north  M5     130.908
+   =======================  =====  =====  ==========================
+
 Power
 =====
 
