@@ -36,8 +36,15 @@ set_placement_padding -global -left $cell_padding -right $cell_padding
 detailed_placement
 
 # slvt tree
+# the tree builder adds levels until a last-level buffer drives fewer than 15
+# leaves; with its own clusters, four gates or some 30 registers a leaf, that
+# left 10 to 16 leaves spread over 100 to 135 um on a last-level buffer and 60
+# to 93 ps of slew at TT on their inputs, so gates cluster by three and free
+# registers by six, which adds a level to either tree
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load
+  -sink_clustering_enable -repair_clock_nets -dont_use_dummy_load \
+  -macro_clustering_size 3 -macro_clustering_max_diameter 50 \
+  -sink_clustering_size 6 -sink_clustering_max_diameter 30
 
 # the tree builder pads each branch to the latest branch's mean arrival with
 # whole delay buffers and overshot it by 35 ps on the latest pins;
@@ -169,6 +176,10 @@ if {[llength $macro_buffers] == 0} {
 # pick a feed by an estimate of arrival plus a wire term, correct each
 # macro's estimate by what the timer measured, three rounds, and keep for
 # each macro the feed that measured nearest the median
+# feeds come from within 60 um, or the nearest one if none is, since a feed
+# 157 um away made up the delay with its wire and left 120 ps of slew at TT
+# on the macro buffer's input; delay buffers make up the rest below
+set feed_reach_um 60.0
 set wire_ps_per_um 0.5
 set buffer_ps 40.0
 set feed_arrival [dict create]
@@ -195,10 +206,19 @@ for {set round 0} {$round < 3} {incr round} {
   set updated {}
   foreach entry $macro_buffers {
     lassign $entry buffer pins x y correction
+    set nearest 1e9
+    foreach candidate $candidates {
+      lassign $candidate net cx cy
+      set nearest [expr {min($nearest, double(abs($cx - $x) + abs($cy - $y)) / $dbu)}]
+    }
+    set reach [expr {max($feed_reach_um, $nearest)}]
     set best ""
     foreach candidate $candidates {
       lassign $candidate net cx cy driver
       set distance [expr {double(abs($cx - $x) + abs($cy - $y)) / $dbu}]
+      if {$distance > $reach} {
+        continue
+      }
       set estimate [expr {[dict get $feed_arrival $driver] + $buffer_ps + $wire_ps_per_um * $distance + $correction}]
       set error [expr {abs($estimate - $target)}]
       if {$best eq "" || $error < $best_error} {
@@ -229,6 +249,30 @@ foreach entry $macro_buffers {
 }
 estimate_parasitics -placement
 
+# delay buffers in front of each macro buffer up to the median
+set macro_delay_count 0
+foreach entry $macro_buffers {
+  lassign $entry buffer pins
+  set count [expr {int(round(($target - [macro_latest $pins]) / $balance_delay_ps))}]
+  set input [$buffer findITerm A]
+  set box [$buffer getBBox]
+  for {set i 0} {$i < $count} {incr i} {
+    set delay_buffer [odb::dbInst_create $block $balance_master clkbuf_macro_delay_$macro_delay_count]
+    set delay_net [odb::dbNet_create $block clknet_macro_delay_$macro_delay_count]
+    $delay_net setSigType CLOCK
+    set net [$input getNet]
+    $input disconnect
+    [$delay_buffer findITerm A] connect $net
+    [$delay_buffer findITerm Y] connect $delay_net
+    $input connect $delay_net
+    $delay_buffer setLocation [$box xMin] [$box yMin]
+    $delay_buffer setPlacementStatus PLACED
+    incr macro_delay_count
+  }
+}
+puts "macro clock: $macro_delay_count delay buffers"
+estimate_parasitics -placement
+
 set joined {}
 foreach entry $macro_buffers {
   lassign $entry buffer pins
@@ -249,4 +293,5 @@ foreach line $joined {
   puts $summary "macro_clock_pin $line"
 }
 puts $summary "balance_delay_buffers $balance_count"
+puts $summary "macro_delay_buffers $macro_delay_count"
 close $summary
