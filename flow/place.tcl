@@ -49,7 +49,7 @@ set timing_driven [expr {$repair && (![info exists ::env(FLOW_PLACE_TIMING_DRIVE
 if {$timing_driven} {
   global_placement -density $place_density -timing_driven -pad_left $cell_padding -pad_right $cell_padding
 } else {
-  global_placement -density $place_density -disable_timing_driven -pad_left $cell_padding -pad_right $cell_padding
+  global_placement -density $place_density -pad_left $cell_padding -pad_right $cell_padding
 }
 estimate_parasitics -placement
 if {$repair} {
