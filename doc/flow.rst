@@ -25,9 +25,9 @@ Each target builds the stages that it depends on.
    ``place``            ``placed.odb``          placement, timing repair, reports, picture
    ``stitch``           ``stitched.odb``        scan chains by location, ``scan_chains.txt``
    ``cts``              ``cts.odb``             gate split, clock tree, repair in its own session
-   ``grt``              ``grt.odb``             global route, repair, fill
-   ``route``            ``routed.odb``          detailed route, antenna check, extraction
-   ``eco``              ``eco.odb``             timing on the routed SPEF, repair on request
+   ``grt``              ``grt.odb``             global route, repair
+   ``route``            ``routed.odb``          detailed route, antenna check, fill, extraction
+   ``eco``              ``eco.odb``             repair on the routed SPEF in both modes, reroute
    ``final``            ``final/``              final database, DEF, netlist, picture
    ``gds``              ``final/*.gds``         GDS streamed by the platform's KLayout script
    ``check-floorplan``  log only                the placed database against the floorplan
@@ -42,6 +42,8 @@ A change to any file under ``rtl/`` rebuilds every stage.
 ``make ci-flow`` runs the same stages in ``build/flow-ci`` with
 ``FLOW_PLACE_REPAIR=0``, which places without timing and skips timing
 repair, and then runs the floorplan check.
+``FLOW_PLACE_TIMING_DRIVEN=0`` keeps the timing repair but places without
+the placer's timing-driven iterations.
 It takes about 30 minutes, against about 105 minutes for the full flow,
 most of which is timing-driven placement.
 
@@ -77,6 +79,25 @@ SLVT cells are added only by timing repair after placement.
 The stock adder map is left out and ABC maps adders with the rest of the
 logic.
 ``DFFHQx4`` is excluded because it has no scan twin.
+``AO221``, ``AO222`` and ``AO32`` are excluded too: their five or six
+inputs stand 54 nm apart within three M2 tracks, and in the first routing
+pass of ``flow-full`` 44% of the M2 end-of-line, keep-out and short
+markers sat at their pins (3,338 cells, 1.6 markers each, against 0.12 for
+``AO21x1``).
+
+Before the stock script runs, ``flow/synth_canonicalize.tcl`` maps arrays
+to registers word by word, so that every register keeps its RTL name, and
+keeps the registered copies that the RTL makes.
+The RTL registers some signals more than once to share out their fan-out
+(the four copies of ``rd_inverse``, the butterfly's slot controls), and the
+stock script merges equal registers into one, which then drives every
+copy's load.
+The hook runs a trial optimization of the coarse cells and of the mapped
+gates on a copy of the design, reads which registers it merges, and sets
+``keep`` on them and their partners; it repeats until the trial merges no
+register.
+The list goes to ``synth_kept_registers.txt`` in the platform's report
+folder.
 The platform's make runs with one job here, because its rule for
 ``1_2_yosys.v`` and ``1_2_yosys.sdc`` names two targets for one recipe,
 and a parallel make once started two syntheses in the same folder.
@@ -84,17 +105,19 @@ and a parallel make once started two syntheses in the same folder.
 Floorplan
 ---------
 
-The core is sized from the synthesized area of the cells and macros, as
-their LEF sizes give it.
+The outline was sized at the RTL freeze from the synthesized area of the
+cells and macros, as their LEF sizes give it, and is fixed since then.
 
 .. math::
 
    A_{core} = \frac{A_{cells} + A_{macros}}{0.52}, \quad
    W = 1.6\,H
 
-The width is rounded up to 0.432 um (sites and M5 tracks) and the height
-to two rows (0.54 um).
+The width was rounded up to 0.432 um (sites and M5 tracks) and the height
+to two rows (0.54 um), which gave a core of 258.768 x 162.000 um.
 A margin of 1.08 um separates the core from the die edge.
+The floorplan reports the utilization of each new netlist against that
+core.
 
 The data banks stand in the middle of the core in two tiers of four.
 Each tier holds two facing pairs.
@@ -111,11 +134,14 @@ Every macro has a 2.16 um keep-out, in which no row and no cell is placed.
    =====================================================  ============================
    ``in_*``                                               west, below the store
    ``out_*``                                              east, below the store
-   ``clk``, ``rst_n``                                     north, within 2 um of the middle
+   ``clk``, ``rst_n``                                     north, at the middle
    AHB-Lite, ``hresetn``, ``hclk``, status, scan, test    south
    =====================================================  ============================
 
-Signal pins are on M4 (west and east) and M5 (north and south).
+The pins are placed from the committed pin order ``flow/pin_order.csv``,
+which ``flow/pin_order.py`` writes and the integration notes tabulate:
+each bus in bit order at a pitch of 0.864 um, on M4 (west and east) and M5
+(north and south).
 Signals are routed on M2 to M7, and M1 carries only cell pins and rails.
 Tap cells are spaced 25 um apart in every row.
 
@@ -169,12 +195,20 @@ The placement stage loads the slow and fast corners with all three
 threshold voltages, reads the mission SDC and runs:
 
 #. ``repair_tie_fanout``, one tie cell for each load
-#. timing-driven global placement at a target density of 0.66
+#. ``buffer_ports`` on every input and output, and ``insert_buffer`` beside
+   the pin for the inputs that it skips because the SDC holds them
+   constant (``scan_en``, ``test_mode``); the scan ports get their buffers
+   when the chains are stitched
+#. timing-driven global placement at a target density of 0.66 (raised by
+   the placer to 0.69, which the padded cells need), with a padding of one
+   site on each side of every cell
 #. ``repair_design``
 #. ``repair_timing -setup`` with a 20 ps margin, judged at the slow corner
 #. ``repair_timing -hold`` with a 10 ps margin, judged at the fast corner
-#. detailed placement and ``check_placement``
+#. detailed placement with the same padding, and ``check_placement``
 
+Every later legalization (stitching, the clock tree, global routing, the
+ECO) uses the same padding of one site, so that no two cells abut.
 It writes ``place.rpt`` (slack, worst paths, area), ``place.txt`` (the
 summary figures, with the share of each threshold voltage),
 ``cell_usage.rpt`` and ``placed.png``.
@@ -203,10 +237,10 @@ Clock tree
 The macros' clock pins leave the root net before the tree is built,
 because the tree builder gives macros a branch of their own, clocked well
 ahead of the registers.
-Every clock gate with more than 48 registers is then split into one
-``ICGx3`` gate per cluster of at most 48 nearby registers, found by
+Every clock gate with more than 40 registers is then split into one
+``ICGx3`` SLVT gate per cluster of at most 40 nearby registers, found by
 halving the register set along its longer side until each part is small
-enough.
+enough, and the gates that are not split become SLVT.
 Without the split, the tree builder balanced the free branch against the
 engine gate's deep branch with chains of delay buffers, and the enable path
 into that gate lost the whole depth of the gated tree, as the run record
@@ -214,11 +248,23 @@ into that gate lost the whole depth of the gated tree, as the run record
 The new gates share the enable and test enable of the gate they replace,
 and ``repair_design`` buffers those nets.
 ``clock_tree_synthesis`` then builds both trees from ``BUFx4``, ``BUFx8``
-and ``BUFx12`` in LVT, with a ``BUFx12`` root, sink clustering and clock
+and ``BUFx12`` in SLVT, with a ``BUFx12`` root, sink clustering and clock
 wires estimated on M5.
+The tree builder adds levels until a last-level buffer drives fewer than
+15 leaves, and with its own clusters that left leaves spread over 100 to
+135 um behind one buffer and up to 93 ps of slew at TT on their inputs.
+Gates are therefore clustered by three within 50 um and free registers by
+six within 30 um, which adds a level to each tree.
+No LVT tree reached the 350 ps cap in any trial (run record "Clock
+insertion delay trials"), so the tree and the gates use SLVT cells.
+The tree builder pads each branch with whole delay buffers to the latest
+branch's mean arrival and overshot the latest pins by 35 ps, so its delay
+buffers are removed, the free branch's top buffer moves beside the clock
+port, and the flow's own balancing (below) pads the early branches before
+the macros join.
 A macro clock pin loads 25 fF, so two banks on one shared leaf came 90 to
 120 ps after that leaf's registers.
-Each macro therefore gets a ``BUFx12`` LVT buffer of its own beside its
+Each macro therefore gets a ``BUFx12`` SLVT buffer of its own beside its
 clock pin edge, fed from the net of the ungated ``clk`` tree (a net whose
 driver has only buffers between it and the port) that brings the macro's
 pins nearest the median register arrival at SS.
@@ -226,15 +272,19 @@ The feed is chosen from an estimate (the feed's arrival, 40 ps for the
 buffer and 0.5 ps per um of distance), corrected for each macro by what the
 timer measured, in three rounds, and each macro keeps the feed that
 measured nearest.
+Only feeds within 60 um are considered, since a feed 157 um away made up
+the delay with its wire and left 120 ps of slew on the macro buffer's
+input, and whole delay buffers in front of the macro buffer make up the
+rest.
 
 The tree builder balances gated against free branches coarsely: at SS,
 with estimated parasitics, the ``clk`` registers spread from 323.4 to
 413.1 ps on the frozen RTL's placement.
 ``flow/clock_balance.tcl`` then walks the tree from the root and puts
-``BUFx4`` LVT delay buffers in front of the clock input of the highest
+``BUFx4`` SLVT delay buffers, counted at 26 ps each, in front of the clock input of the highest
 tree cell (buffer or clock gate) whose whole subtree is early, until no
 sink is more than 70 ps ahead of the latest, while no subtree's latest pin
-passes the latest of the tree.
+passes the latest of the tree, in at most six rounds.
 On that placement ten delay buffers in three rounds gave 344.3 to
 413.1 ps (run ``cts-balance``, run record "Macro clock buffers and clock
 balancing").
@@ -259,18 +309,19 @@ With the stock adjustment there, the first routing pass left thousands of
 tracks of overflow over the bank columns.
 ``repair_design`` and setup and hold repair then run again on global-route
 parasitics, each followed by incremental global routing.
-The repaired database is saved as ``grt_repaired.odb``.
-Fill and decap cells of all three threshold voltages then go in before
-detailed routing, so that no decap is placed against a finished wire and
-every gap gets fill of its neighbours' implant, and the database is saved
-as ``grt.odb``.
+``repair_design`` there keeps a margin of 10% on slew and capacitance.
+The repaired database is saved as ``grt.odb``, without fill.
 Detailed routing runs to 64 iterations with a fixed seed.
 ``FLOW_ROUTE_ITERATIONS`` lowers the last iteration's index, so that
 ``FLOW_ROUTE_ITERATIONS=0`` stops after the first pass and saves the
 database with whatever violations remain.
-The first pass takes about an hour on twelve threads, after ten minutes
-of pin access, and the router holds 41 to 44 GB on this design whatever
-its thread count, so it runs alone on the machine.
+In ``flow-full``, with fill placed ahead of the router, the first pass
+took 32 minutes on twelve threads after five minutes of pin access, and
+the router held 43 GB.
+Fill and decap cells of all three threshold voltages now go in after
+detailed routing, as in the stock flow: they have no signal pins, and the
+170,000 fill cells only added to the router's memory.
+Every gap gets fill of its neighbours' implant.
 The kit's LEFs have no antenna rules, so ``check_antennas`` finds nothing,
 and the repair loop after routing stays idle unless it does.
 The routed database is written before extraction, which drops the
@@ -279,13 +330,26 @@ router's patches, and the stage then reports timing on OpenRCX parasitics.
 ECO and finishing
 -----------------
 
-The ECO stage times the routed database on the routed stage's SPEF.
-With ``FLOW_ECO_REPAIR=1``, when setup or hold is missed, it removes the fill, repairs setup and hold
-with no margin, legalizes only the new and resized cells, refills,
-destroys the wires of every net whose pins changed or moved and routes
-them again.
-Otherwise it passes the database on unchanged, which is the default until
-the round has been tried on this design.
+The ECO stage times the routed database on the routed stage's SPEF and
+repairs it.
+It removes the fill, runs ``repair_design`` with a margin of 15% on slew
+and 10% on capacitance, repairs setup at SS and hold at FF with a margin
+of 5 ps in the mission mode, then hold in the shift mode, and then hold in
+the mission mode again.
+The shift constraints are read with ``scan_en`` and ``test_mode`` released,
+because OpenSTA passes no clock edge through a clock gate whose test
+enable is held high and would leave the registers behind every gate
+untimed; hold does not depend on the clock period, so the check covers
+the shift paths.
+New and resized cells are then legalized around locked neighbours, the
+fill goes back, and the wires of every net whose pins changed or moved are
+destroyed and routed again.
+A detailed route on a routed database can stop on a pin without an access
+point (DRT-1231) on a net that the repair did not touch, so the stage then
+destroys that net's wires too and routes again, up to eight times.
+``FLOW_ECO_REPAIR=0`` passes the routed database on unchanged.
+The stage writes ``eco.txt`` with the slacks before and after, the
+worst shift-mode hold slack included.
 The final stage writes ``final/cdeq_slice.odb``, its DEF and its netlist
 without fill.
 ``make gds`` streams the DEF through the platform's KLayout script with
