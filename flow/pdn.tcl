@@ -20,8 +20,14 @@ add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offs
 # grid meet a strap of each net
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 1.6
 
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.2
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 3.2
+# M8 and M9 carry only supply, at 2.0 um, the widest that M8's LEF and the
+# deck's M9.W.5 allow; M8 repeats at half the M9 pitch, which shortens the
+# run along M9 from a pad to an M8 strap of its net, where 62 to 68% of the
+# drop at the banks was taken, and the run along M7 over the banks; at this
+# offset every M8 strap stays within the M7 straps' reach, so M7 keeps its
+# shapes, and the M9 centres and with them the pad points stay as they were
+add_pdn_stripe -grid core -layer M8 -width 2.0 -spacing 2.0 -pitch 10.8 -offset 2.2
+add_pdn_stripe -grid core -layer M9 -width 2.0 -spacing 1.2 -pitch 21.6 -offset 3.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
