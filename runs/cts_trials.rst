@@ -126,9 +126,71 @@ Trials that failed the cap: gates driving their registers directly
 and the padding change without the reordering and the smaller split
 (387.9 ps LVT, 350.1 ps SLVT with skew 97.5 ps).
 
-Nothing from these trials is in the flow yet.
 With LVT cells no change reached the cap, and the extracted reading of
 ``flow-full``'s tree (394.3 ps) was only 20 ps below its estimate.
 The SLVT rebalanced tree reaches it with estimated wires, at the cost of
-setup margin and of a departure from the plan's LVT tree, and has not
-been routed.
+setup margin and of a departure from the plan's LVT tree.
+
+Leaf slews
+----------
+
+On ``slvt-rebalance2``, 66 of 152 leaf-buffer inputs read over 50 ps at
+TT, the worst 93.1 ps on a leaf 104.8 um from its driver, and 34 tree pins
+over 60 ps.
+The tree builder adds levels only until a last-level buffer drives fewer
+than 15 leaves, and each leaf took four gates (clusters up to 168 um
+across) or some 30 registers, so one last-level buffer drove 10 to 16
+leaves spread over 100 to 135 um.
+This is the shape of ``clkbuf_leaf_84_clk`` in ``flow-full``, which read
+54 ps estimated and 124 ps routed and was late enough to fail hold on the
+scan paths behind it.
+This build of the tree builder has no limit on fanout or slew, so run
+``cts-leaf4`` clustered gates by three within 50 um and free registers by
+six within 30 um, which adds a level to each tree (130 gate clusters in
+four levels, 68 register clusters in three).
+Its macro buffers then picked a feed 157 um away and used the wire as
+delay (120.3 ps of slew on ``clkbuf_macro_5/A``), so run
+``cts-leaf4-feed`` also takes feeds only within 60 um, the nearest one if
+none is, and makes up the rest with whole delay buffers (two were
+needed).
+
+.. table:: Leaf clustering, estimated wires, after the repair session
+
+   ==================================  ===============  ===============
+   figure                              slvt-rebalance2  cts-leaf4-feed
+   ==================================  ===============  ===============
+   clk at SS, latest / skew (ps)       335.3 / 50.1     339.0 / 54.6
+   clk at TT, latest / skew (ps)       258.3 / 44.6     259.4 / 44.2
+   clk at FF, latest / skew (ps)       217.0 / 41.9     216.9 / 39.4
+   hclk at SS, latest / skew (ps)      240.0 / 30.2     223.8 / 19.1
+   tree pins over 60 ps at TT          34               2
+   leaf inputs over 50 ps at TT        66 of 152        3 of 203
+   setup at SS / hold at FF (ps)       +2.0 / +10.0     +20.1 / +10.0
+   hold buffers, cells                 1,587, 130,265   1,478, 130,232
+   ==================================  ===============  ===============
+
+Moving the port nets' buffers beside the ports as well cut ``clk`` at SS
+to 336.7 ps but raised skew to 59.6 ps and the first-level slews to
+97.8 ps, and was dropped.
+``cts-leaf4-feed`` is the clock stage of the flow since this record.
+
+Routed leaf nets
+----------------
+
+Of the 15 register clock pins over 60 ps at TT in ``whole-full``, 11 hang
+on ``clknet_2_0__leaf_engine_clk_split_105``, which estimated at 25 ps and
+read 63.8 ps routed: its 71.7 um of wire ran 2.26 times its half
+perimeter, 30 um of it on M2 and M3, with 2.66 kOhm in all.
+The global router applies the clock layer range (M4 to M7) only to clock
+nets without register clock pins: the leaf nets got guides on M2 to M7,
+and 74% of their 25.4 mm of routed wire lies on M2 and M3, against 1% to
+6% for the other clock nets.
+A global route of the clock nets alone on M4 to M7, estimated on
+global-route parasitics, brought the worst leaf slew at TT from 82.3 ps
+to 52.7 ps with no pin over 60 ps, for 2% more M4 and M5 usage.
+That needs the leaf nets' guides replaced after the main global route,
+which has not been written or routed, so it is not in the flow.
+The long upper-level nets (``clknet_3_4_0_clk``, 136.7 um on M4 and M5,
+128 ps at the next buffer's input) are a separate case that only a routed
+tree can judge.
+
