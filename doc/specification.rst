@@ -470,6 +470,16 @@ and the share of the static drop that is left to the top.
 The clock targets hold at SS, TT and FF, and the Vt mix holds on the final
 routed database with slack clean at both corners.
 
+The clock tree and the clock gates use SLVT cells.
+The plan budgeted an LVT tree at 300 ps, but the first routed build
+measured 394.3 ps at SS for the LVT tree of the 131,000-cell slice, and no
+LVT tree in the trials came under 387.9 ps with estimated wires.
+The SLVT tree, with the gates split at 40 registers and the early
+branches padded by the flow, estimated at 339.0 ps and 54.6 ps of skew
+at SS.
+The clock cells are a small share of the cells, so the SLVT limit keeps
+its margin.
+
 Floorplan
 =========
 
@@ -502,6 +512,9 @@ The first synthesis of the full slice gave 127,687 cells (113,787 without
 buffers and ties) and 16,558 um2 of standard cells, so the planned size is
 corrected to 128,000 cells.
 The synthesis of the frozen RTL gives 127,230 cells.
+Once synthesis keeps the registered copies that the RTL makes and leaves
+out the five- and six-input AO cells, which the router could not reach,
+it gives 130,294 cells and 16,813 um2.
 The engine's arithmetic carries full width through both units in both
 directions (30-bit operands, 44-bit products), which the estimate left
 out: the multipliers, the butterfly and the twiddle generator hold about
