@@ -81,4 +81,4 @@ write_summary $summary
 close $summary
 
 # picture
-exec $::env(PYTHON_EXE) flow/picture.py $out/placed.def $out/placed.png
+exec -ignorestderr $::env(PYTHON_EXE) flow/picture.py $out/placed.def $out/placed.png
