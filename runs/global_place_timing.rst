@@ -34,3 +34,28 @@ keeps the timing-driven placement.
 A plain placement followed by the same repair was tried once on four
 threads and stopped after 28 minutes in ``repair_design`` with no
 progress line, so it gave no figure.
+
+Timing-driven against plain placement
+-------------------------------------
+
+The placement of the current netlist (130,294 cells, port buffers, one
+site of padding) ran twice from the same scan database, once with
+``-timing_driven`` on nine threads (run ``close-place``) and once without
+it on four threads (run ``close-place-plain``,
+``FLOW_PLACE_TIMING_DRIVEN=0``), each followed by the same repair.
+The plain run spent most of its time in ``repair_design`` and the setup
+repair on one thread: it found 1,019 slew violations and inserted 1,870
+buffers, against 310 and 801 in the timing-driven run's last iteration.
+
+.. table:: Placement with and without the timing-driven iterations
+
+   ===================  =======  ======  =========  =========  =======  ==========  =========
+   run                  threads  time    WNS (ps)   hold (ps)  cells    area (um2)  peak (GB)
+   ===================  =======  ======  =========  =========  =======  ==========  =========
+   close-place          9        64 min  +21.5      +10.0      128,504  17,761.3    1.9
+   close-place-plain    4        51 min  +14.1      +10.0      133,006  18,287.1    1.8
+   ===================  =======  ======  =========  =========  =======  ==========  =========
+
+The timing-driven placement ends with 7 ps more setup margin, 4,500 fewer
+cells and 3% less area, for about the same time once the thread counts
+are allowed for, so the flow keeps it.
