@@ -357,13 +357,35 @@ the cell layouts of all three threshold voltages.
 The fake macros have no layout, so ``GDS_ALLOW_EMPTY`` lets them stand
 empty.
 
-``make views`` writes the hand-off views from the final database: an
-abstract LEF, the SPEF extracted once, and a timing model for each of the
-SS, TT and FF corners, each in an OpenROAD session of its own, because
-with several corners loaded the fast model takes the slow clock-to-output.
+``make views`` writes the hand-off views from the final database into
+``views`` in the build folder: the GDS and the netlist as the flow wrote
+them, the SDC of both modes, an abstract LEF, and a SPEF and a timing model
+for each of the SS, TT and FF corners, each corner in an OpenROAD session
+of its own, because with several corners loaded the fast model takes the
+slow clock-to-output.
 The models are written from a copy of the functional SDC without
 ``set_driving_cell``, since the top drives the ports and a model would
 otherwise count the driving cell's delay into every arc.
+The model writes the supplies as plain inputs, so the copy that the views
+hold gives them as power and ground pins at the corner's voltage.
+The platform's OpenRCX rules hold a single model and no corner, so the slow
+session extracts once and the three SPEF files hold the same parasitics,
+as a note beside them says.
+``write_abstract_lef -bloat_occupied_layers`` obstructs every layer that it
+finds over the whole die, implants and M9 included, which covers the
+supply pins; the LEF keeps the obstructions on M1 to M8 only, M8 because
+its straps belong to the grid and are no pins.
+
+``make check-views`` reads the LEF, the three models and the netlist, and
+checks that every port has the same name, direction and width in each,
+that the LEF's pins stand where ``flow/pin_order.csv`` puts them, and that
+every data port has its setup and hold arcs, or its clock-to-output arc,
+to its clock at every corner.
+The clocks, ``rst_n``, the test controls and the AHB-Lite inputs that the
+slice does not read are listed in the check with the reason they have no
+arc.
+``make check-views-test`` takes one pin out of a copy of the LEF and
+expects the check to fail on it.
 
 Power sources
 -------------
