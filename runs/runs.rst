@@ -35,6 +35,13 @@ Areas are standard cells without the macros.
    cts-lvt-rebalance2   clock tree          --         --        --         --      --      --      cts_trials.rst
    cts-slvt-rebalance2  clock tree          +2.0       0         +10.0      --      --      18,456  cts_trials.rst
    flow-full (g)        detailed route      -18.1      -0.21     -8.3       0       31,875  18,572  flow_full.rst
+   ir-calib             IR check            --         --        --         --      --      --      ir_grid.rst
+   ir-regrid            IR check            --         --        --         --      --      --      ir_grid.rst
+   cts-leaf4            clock tree          +19.8      0         +10.0      --      --      --      cts_trials.rst
+   cts-leaf4-feed       clock tree          +20.1      0         +10.0      --      --      18,463  cts_trials.rst
+   close-place          detailed placement  +21.5      0         +10.0      --      --      17,761  global_place_timing.rst
+   close-place-plain    detailed placement  +14.1      0         +10.0      --      --      18,287  global_place_timing.rst
+   flow-close (h)       detailed route      +5.4       0         +3.6       0       0       18,586  flow_close.rst
    ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
 
 The letters mark runs that ended early or were judged apart:
@@ -56,6 +63,13 @@ route.
 Run (g) is the clean build at d81e7fa with detailed routing bounded to
 its first pass; its timing columns are from the flow's own report on the
 routed database, and ``whole-full`` is the whole sign-off run on it.
+Run (h) is the clean build at 877eecd with detailed routing run to
+convergence; its timing columns are from the flow's own report on the
+routed database, before the ECO stage.
+The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
+final database, with its own grid and with the grid rebuilt.
+The ``cts-leaf4*`` runs are trials of the clock stage on ``flow-full``'s
+stitched database.
 The ``cts-exp`` and ``cts-*-rebalance2`` runs are trials of the clock stage on ``flow-clean``'s
 stitched database, repaired only where the table gives slacks.
 
