@@ -110,18 +110,29 @@ if {$eco_repair} {
 
   # a detailed route on a routed database can stop on a pin without an
   # access point (DRT-1231) on a net that the repair did not touch; that
-  # net's wires go too, and the route starts again
+  # net's wires go too, and the route starts again; the error's message
+  # holds only the code, so the pins are read from the session's log
   set attempts 0
   while {[catch {detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter 64 -or_seed 1 -verbose 1} message]} {
     incr attempts
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
-    if {[llength $pins] == 0 || $attempts > 8} {
+    set log [open $out/logs/eco.log]
+    set pins [dict create]
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+      dict set pins $pin 1
+    }
+    close $log
+    if {[dict size $pins] == 0 || $attempts > 8} {
       error "eco route: $message"
     }
-    foreach {- pin} $pins {
-      set pin [string map {\\ ""} $pin]
+    foreach pin [dict keys $pins] {
       set split [string last / $pin]
       set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco route: no instance for $pin"
+      }
       set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
       puts "eco route: [$net getName] rerouted for $pin"
       if {[$net getWire] ne "NULL"} {

@@ -10,11 +10,7 @@ FLOW_ORFS_WORK = $(abspath $(FLOW_OUT))/orfs
 FLOW_ORFS_RESULTS = $(FLOW_ORFS_WORK)/results/asap7/cdeq_slice/base
 FLOW_SOURCES = $(wildcard rtl/*.sv) $(FLOW_OUT)/files.txt
 
-# the platform sets DONT_USE_CELLS after the design's config, so the whole
-# list goes on make's command line; DFFHQx4 has no scan twin, and the five
-# and six input AO cells put their pins on 54 nm steps within three M2
-# tracks, which left 44% of the first routing pass's M2 markers
-FLOW_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* AO221x* AO222x* AO32x*
+include flow/dont_use.mk
 
 FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(abspath flow/config.mk) \
@@ -25,7 +21,7 @@ FLOW_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 FLOW_RUN = mkdir -p $(FLOW_OUT)/logs && \
 	$(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/$(1).log flow/$(1).tcl
 
-.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds views vt-mix clock-report scan-shift check-floorplan ci-flow clean-flow
+.PHONY: synth floorplan pdn scan place stitch cts grt route eco final gds views check-views check-views-test vt-mix clock-report scan-shift check-floorplan ci-flow clean-flow
 
 synth: $(FLOW_OUT)/synth.v
 floorplan: $(FLOW_OUT)/floorplan.odb
@@ -52,7 +48,7 @@ FORCE:
 
 # one job: the platform's rule writes 1_2_yosys.v and 1_2_yosys.sdc as two
 # targets of one recipe, so a parallel make ran synthesis twice in one folder
-$(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk flow/flow.mk flow/synth_canonicalize.tcl constraints/cdeq_slice_func.sdc
+$(FLOW_OUT)/synth.v: $(FLOW_SOURCES) flow/config.mk flow/dont_use.mk flow/synth_canonicalize.tcl constraints/cdeq_slice_func.sdc
 	$(FLOW_ORFS) -j1 synth
 	cp $(FLOW_ORFS_RESULTS)/1_2_yosys.v $@
 	cp $(FLOW_ORFS_WORK)/reports/asap7/cdeq_slice/base/synth_stat.txt $(FLOW_OUT)/synth_stat.txt
@@ -104,11 +100,18 @@ $(FLOW_OUT)/final/cdeq_slice.gds: $(FLOW_OUT)/final/cdeq_slice.odb
 # extraction that the others read
 views: $(FLOW_OUT)/final/cdeq_slice.gds
 	mkdir -p $(FLOW_OUT)/views $(FLOW_OUT)/logs
-	rm -f $(FLOW_OUT)/views/cdeq_slice.spef
+	rm -f $(FLOW_OUT)/views/cdeq_slice_*.spef
 	for corner in SS TT FF; do \
 	  CORNER=$$corner $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit \
 	    -log $(FLOW_OUT)/logs/views_$$corner.log flow/views.tcl || exit 1; \
 	done
+
+check-views:
+	$(PYTHON_EXE) flow/check_views.py $(FLOW_OUT)/views flow/pin_order.csv
+
+# the checker must fail on a view with one pin taken out
+check-views-test:
+	BUILD_DIR=$(FLOW_OUT)/check_views_test tests/check_views/run.sh $(FLOW_OUT)/views
 
 # own checks of the final database
 FLOW_FINAL_DB = $(FLOW_OUT)/final/cdeq_slice.odb
