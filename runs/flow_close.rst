@@ -164,8 +164,18 @@ structure, size; 16 minutes on four).
                 antenna is not applicable (no antenna rules in the kit)
    ===========  ==========================================================
 
-The own checks on the same database:
-``make vt-mix`` passes (SLVT 3.63% and RVT 59.48% of 367,571 cells with
+A third partial run, ``close-decks`` (drc, lvs, ir, rtl), passed DRC and
+LVS (the kit has no LVS deck: the GDS's metal and vias are traced to the
+cells' pins).
+Its comparison with the RTL found 22 of 12,197 registers whose next
+states differ (``u_twiddle_seq.position[1]`` to ``[4]``,
+``u_twiddle_seq.span`` and 17 more), with 30 RTL and 217 netlist
+registers without a partner, against 2,888 of 12,070 in ``whole-full``;
+the cause of the rest was not looked for.
+
+The own checks on the same database: ``make scan-shift`` passes (8 of 8
+chains, no mismatch and no unknown bit), ``make four-state-final`` passes
+(14 of 14 outputs known after reset), ``make vt-mix`` passes (SLVT 3.63% and RVT 59.48% of 367,571 cells with
 fill, 3.83% and 58.62% of 138,611 logic cells), and ``make clock-report``
 fails on the ``clk`` skew:
 
