@@ -164,9 +164,11 @@ structure, size; 16 minutes on four).
                 antenna is not applicable (no antenna rules in the kit)
    ===========  ==========================================================
 
-A third partial run, ``close-decks`` (drc, lvs, ir, rtl), passed DRC and
-LVS (the kit has no LVS deck: the GDS's metal and vias are traced to the
-cells' pins).
+A third partial run, ``close-decks`` (drc, lvs, ir, rtl; 37 minutes on
+eleven cores), passed DRC, LVS and the static drop (2.59% on VDD, worst
+at ``clkbuf_macro_1``, and 2.03% on VSS, against 3%); for LVS the kit
+has no deck, so the GDS's metal and vias are traced to the
+cells' pins.
 Its comparison with the RTL found 22 of 12,197 registers whose next
 states differ (``u_twiddle_seq.position[1]`` to ``[4]``,
 ``u_twiddle_seq.span`` and 17 more), with 30 RTL and 217 netlist
