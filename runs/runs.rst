@@ -65,7 +65,10 @@ its first pass; its timing columns are from the flow's own report on the
 routed database, and ``whole-full`` is the whole sign-off run on it.
 Run (h) is the clean build at 877eecd with detailed routing run to
 convergence; its timing columns are from the flow's own report on the
-routed database, before the ECO stage.
+routed database, before the ECO stage, whose repair failed in its reroute
+(the final database is the routed one); the partial sign-off runs
+``close-timing``, ``close-layout`` and ``close-decks`` judged that final
+database.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
 The ``cts-leaf4*`` runs are trials of the clock stage on ``flow-full``'s
