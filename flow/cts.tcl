@@ -57,6 +57,77 @@ foreach inst [$block getInsts] {
 }
 remove_buffers {*}$delay_buffers
 
+# sinks on inner nets
+# the tree builder can hang a register straight on an inner net of the
+# tree (close-3: u_main_reset/chain[1] on the level-3 net of
+# clkbuf_3_5_0_clk_regs), where it sees the slew of a net that spans the
+# level's leaves, 74.6 ps at TT; each such sink moves to the nearest leaf
+# that the same net feeds, so that it stays in its branch and gating
+proc clock_tree_buffer {inst} {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    return 0
+  }
+  set output [$inst findITerm Y]
+  return [expr {$output ne "NULL" && [$output getNet] ne "NULL" && [[$output getNet] getSigType] eq "CLOCK"}]
+}
+proc inst_centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+set moved_sinks {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaves {}
+  set others {}
+  set inner 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[clock_tree_buffer $inst]} {
+      set inner 1
+      set leaf 1
+      foreach child [[[$inst findITerm Y] getNet] getITerms] {
+        if {![$child isOutputSignal] && [clock_tree_buffer [$child getInst]]} {
+          set leaf 0
+        }
+      }
+      if {$leaf} {
+        lappend leaves $inst
+      }
+    } elseif {![[$inst getMaster] isBlock]} {
+      lappend others $iterm
+    }
+  }
+  if {!$inner || [llength $others] == 0} {
+    continue
+  }
+  if {[llength $leaves] == 0} {
+    puts "sinks on inner nets: [$net getName] feeds no leaf, [llength $others] sinks stay"
+    continue
+  }
+  foreach iterm $others {
+    lassign [inst_centre [$iterm getInst]] x y
+    set best ""
+    foreach leaf $leaves {
+      lassign [inst_centre $leaf] lx ly
+      set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+      if {$best eq "" || $distance < $best_distance} {
+        set best $leaf
+        set best_distance $distance
+      }
+    }
+    set leaf_net [[$best findITerm Y] getNet]
+    $iterm disconnect
+    $iterm connect $leaf_net
+    lappend moved_sinks "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] [$net getName] [$leaf_net getName]"
+    puts "sinks on inner nets: [[$iterm getInst] getName] from [$net getName] to [$leaf_net getName]"
+  }
+}
+
 # the free branch is early by some 140 ps and gets its delay in front of its
 # top buffer, which goes beside the clock port, so that the port's weak
 # driving cell drives only the wire to the root
@@ -294,4 +365,8 @@ foreach line $joined {
 }
 puts $summary "balance_delay_buffers $balance_count"
 puts $summary "macro_delay_buffers $macro_delay_count"
+foreach line $moved_sinks {
+  puts $summary "sink_moved_to_leaf $line"
+}
+puts $summary "sinks_moved_to_leaves [llength $moved_sinks]"
 close $summary
