@@ -62,7 +62,10 @@ remove_buffers {*}$delay_buffers
 # tree (close-3: u_main_reset/chain[1] on the level-3 net of
 # clkbuf_3_5_0_clk_regs), where it sees the slew of a net that spans the
 # level's leaves, 74.6 ps at TT; each such sink moves to the nearest leaf
-# that the same net feeds, so that it stays in its branch and gating
+# that the same net feeds, so that it stays in its branch and gating;
+# clock gates stay where the tree builder put them, since a gate's place
+# sets the arrival of its whole gated tree (a first run moved two gates of
+# u_cfg_regs onto a delay buffer's net and u_engine_gate onto another leaf)
 proc clock_tree_buffer {inst} {
   if {![string match BUF* [[$inst getMaster] getName]]} {
     return 0
@@ -98,7 +101,7 @@ foreach net [$block getNets] {
       if {$leaf} {
         lappend leaves $inst
       }
-    } elseif {![[$inst getMaster] isBlock]} {
+    } elseif {![[$inst getMaster] isBlock] && ![string match ICG* [[$inst getMaster] getName]]} {
       lappend others $iterm
     }
   }
