@@ -92,10 +92,19 @@ foreach net [$block getNets] {
     set inst [$iterm getInst]
     if {[clock_tree_buffer $inst]} {
       set inner 1
-      set leaf 1
+      # a leaf feeds registers and no buffer
+      set leaf 0
       foreach child [[[$inst findITerm Y] getNet] getITerms] {
-        if {![$child isOutputSignal] && [clock_tree_buffer [$child getInst]]} {
+        if {[$child isOutputSignal]} {
+          continue
+        }
+        set child_master [[$child getInst] getMaster]
+        if {[clock_tree_buffer [$child getInst]]} {
           set leaf 0
+          break
+        }
+        if {![$child_master isBlock] && ![string match ICG* [$child_master getName]]} {
+          set leaf 1
         }
       }
       if {$leaf} {
