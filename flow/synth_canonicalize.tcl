@@ -5,6 +5,27 @@
 yosys memory_collect
 yosys memory_map
 
+yosys proc
+
+# state machines keep the rtl's encoding and register names: Yosys's FSM
+# recoding turned engine_state into five one-hot registers and two unnamed
+# ones, beside which switch_wait (engine_next == ENGINE_WAIT, registered)
+# could not be paired with the rtl
+yosys setattr -set fsm_encoding {"none"} w:*
+
+# out_stage's last_beat has no reset, and every load writes ones into its
+# three low bits (every block length is a multiple of 32 samples); opt_dff
+# takes the rtl's unknown power-up value as that constant and removes the
+# bits, so the netlist differs from the rtl until the first load; a keep
+# alone does not hold, since opt_dff re-creates the register when it adds
+# the load enable, so an initial value of zero stops the replacement; the
+# flip-flops carry no initial value into the mapped netlist
+yosys select -set last_beat out_stage$*/w:last_beat %ci1 out_stage$*/t:*ff* %i
+yosys select -assert-count 1 @last_beat
+yosys setattr -set keep 1 @last_beat
+yosys setattr -set init 8'b00000000 out_stage$*/w:last_beat
+yosys select -clear
+
 # registered copies
 # the rtl registers some signals more than once to share out their fan-out
 # (the four copies of rd_inverse, the butterfly's slot controls); the stock
@@ -13,7 +34,6 @@ yosys memory_map
 # is kept, with its partner; the trial optimizes the coarse cells and then
 # the mapped gates, where bits of wide registers merge, and is repeated
 # until it merges no register
-yosys proc
 set kept {}
 file delete $::env(REPORTS_DIR)/synth_kept_registers.txt
 set merge_log $::env(RESULTS_DIR)/synth_merge_trial.log
