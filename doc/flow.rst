@@ -98,6 +98,20 @@ gates on a copy of the design, reads which registers it merges, and sets
 register.
 The list goes to ``synth_kept_registers.txt`` in the platform's report
 folder.
+The hook also turns Yosys's state-machine recoding off
+(``fsm_encoding`` ``none`` on every wire), since it re-encoded
+``u_block_ctrl``'s ``engine_state`` one-hot, with two registers without a
+name, and ``switch_wait`` could then not be paired with the RTL; and it
+keeps the three low bits of ``u_out_stage``'s ``last_beat``.
+That register has no reset and every load writes ones into those bits
+(every block length is a multiple of 32 samples), so ``opt_dff`` took the
+RTL's unknown power-up value as the loaded constant and removed them, and
+the registers that they feed differed from the RTL until the first load.
+A ``keep`` alone did not hold, because ``opt_dff`` makes a new register
+when it adds the load enable; an initial value of zero on the wire stops
+the replacement, and the mapped flip-flops carry no initial value.
+Both settings came from the comparison with the RTL on a floorplan
+database (run record "Comparison with the RTL and memory mapping").
 The platform's make runs with one job here, because its rule for
 ``1_2_yosys.v`` and ``1_2_yosys.sdc`` names two targets for one recipe,
 and a parallel make once started two syntheses in the same folder.
@@ -262,6 +276,20 @@ branch's mean arrival and overshot the latest pins by 35 ps, so its delay
 buffers are removed, the free branch's top buffer moves beside the clock
 port, and the flow's own balancing (below) pads the early branches before
 the macros join.
+The tree builder can also hang a register straight on an inner net of the
+tree: in ``close-3`` it left ``u_main_reset/chain[1]`` on the level-3 net
+of ``clkbuf_3_5_0_clk_regs``, whose long wire gave that pin 74.6 ps of
+clock slew at TT against 60 ps and the ``clk`` skew 80.5 ps at SS.
+After the delay buffers go, every register (not a clock gate, not a
+macro) on a net that also feeds tree buffers therefore moves to the
+nearest leaf of that net, a buffer whose net feeds registers and no
+buffer.
+Clock gates stay where the builder put them, since a first version that
+moved them too took three gates, with their gated trees, onto a delay
+buffer's net or another leaf.
+The stage's summary ``cts_tree.txt`` lists every move
+(``sink_moved_to_leaf``) and their count; on ``close-4`` two registers
+moved, ``u_main_reset/chain[1]`` and ``u_bank_xbar/read_enable_q[7]``.
 A macro clock pin loads 25 fF, so two banks on one shared leaf came 90 to
 120 ps after that leaf's registers.
 Each macro therefore gets a ``BUFx12`` SLVT buffer of its own beside its
