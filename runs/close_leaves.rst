@@ -247,3 +247,47 @@ and 58.63% RVT of the logic cells), ``make scan-shift`` passes 8 of 8
 chains, ``make four-state-final`` passes, and ``make clock-report``
 fails only on the ``clk`` skew at SS (80.5 ps).
 Not run on ``close-3``: the ECO stage's repair round with its reroute.
+
+close-4: registers moved off inner nets
+---------------------------------------
+
+``close-4`` went on from ``flow-close``'s stitched database, like
+``close-3``, with the scripts of 5999d54, whose clock stage moves every
+register that the tree builder hangs on an inner net of the tree to the
+nearest leaf of that net (flow document, "Clock tree").
+Two registers moved: ``u_main_reset/chain[1]`` from
+``clknet_3_5_0_clk_regs`` to ``clknet_leaf_67_clk_regs`` and
+``u_bank_xbar/read_enable_q[7]`` from ``clknet_3_7_0_clk_regs`` to
+``clknet_leaf_49_clk_regs``.
+A first version of the move (29b759a) also moved clock gates, three of
+them onto a delay buffer's net or another leaf together with their gated
+trees, and was stopped at the clock stage.
+
+.. table:: Stages of close-4
+
+   ================  ========  ==========
+   stage             time      peak (GB)
+   ================  ========  ==========
+   clock tree        5 min     --
+   global route      12 min    4.4
+   detailed route    73 min    46.2
+   ECO, swaps        4 min     --
+   final, GDS        1 min     --
+   ================  ========  ==========
+
+The own checks on its final database all passed: ``make vt-mix``,
+``make clock-report`` (so the ``clk`` skew at SS came under 80 ps),
+``make scan-shift`` and ``make four-state-final``.
+Its whole sign-off run (``signoff run signoff/cdeq_slice.toml -j 12
+--record``) ended in SIGNOFF FAIL with 25 checks passed, ``clocks`` and
+``electrical`` failed and ``rtl`` open, at +4.1 ps of setup slack, +5.2 ps
+of hold slack, 18,851 um2 of cells, 914,770 um of wire and 124.88 mW.
+The machine was replaced before the failed items were read, and the build
+folder with the reports and the recorded figures went with it, so the
+cause of the two failures is not known.
+The pending list of 5999d54 still held the row for the clock slew of
+``u_main_reset/chain[1]``, which ``clocks`` fails when nothing fails
+under it; that would explain ``clocks`` but not ``electrical``, which had
+no row.
+The figures above are the ones printed at the end of that run; the
+release run (run record "Release 1.0") is the clean build that followed.

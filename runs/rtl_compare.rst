@@ -156,3 +156,68 @@ looked at.
 ``block_len`` is a register of its own name in ``flow-close``'s netlist
 (``block_len[0]`` to ``[3]``), and ``u_block_ctrl._1321_`` is an OR gate
 there, so its ``[[retimed]]`` entry no longer held and was taken out.
+
+State encoding and constant bits
+--------------------------------
+
+The first clean build of 5999d54 (``clean-a``, stopped in placement once
+the change below was made) gave a floorplan database on which the check
+(``rtl-a``, ``signoff run --only rtl`` with ``-D flow=`` on a folder that
+holds its ``synth.v`` and its floorplan database as the final one) found
+9 of 12,531 registers differing: ``u_block_ctrl.switch_wait`` and
+``u_out_stage``'s ``busy[0:1]``, ``rd_req[0:1]`` and ``return_last[0:3]``.
+The netlist had two registers without a partner, ``u_block_ctrl._1353_``
+and ``_1354_``, and the RTL three, ``u_out_stage.last_beat[2:0]``.
+The dead flip-flops of ``u_twiddle_seq`` do not show on a floorplan
+database, since scan stitching has not yet read them.
+
+* ``u_block_ctrl``: Yosys's FSM pass re-encoded ``engine_state`` (three
+  bits in the RTL) as five one-hot registers and left two unnamed ones in
+  the same process; ``switch_wait``, which registers ``engine_next ==
+  ENGINE_WAIT``, could then not be paired.
+* ``u_out_stage``: ``last_beat`` has no reset, and every load writes ones
+  into its three low bits; ``opt_dff`` takes the RTL's unknown power-up
+  value as that constant and removes them, so the registers that compare
+  against ``last_beat`` differ until the first load.
+
+Listing those registers under ``[[retimed]]`` (``rtl-a2``) did not help:
+the check said that no listed register reaches ``switch_wait``, and its
+random runs, which start from a random state, still saw ``last_beat``'s
+fan-out differ.
+A ``keep`` on the ``last_beat`` register did not hold either: ``opt_dff``
+makes a new register when it adds the load enable, and the new one has no
+``keep`` (shown on a small module in a scratch folder, and in
+``synth-fsm`` below).
+
+.. table:: Trials at the floorplan, whole design
+
+   =====================  ==========================================  =======  ===========  ==================
+   run                    synthesis                                   cells    area (um2)   rtl
+   =====================  ==========================================  =======  ===========  ==================
+   rtl-a                  5999d54                                     130,294  21,869.1     9 of 12,531 differ
+   synth-opt-hier-fsm     ``SYNTH_OPT_HIER``, no FSM recoding, keep   116,370  19,754.7     8 of 12,343 differ
+   synth-fsm              no FSM recoding, keep on ``last_beat``      130,612  21,872.7     8 of 12,537 differ
+   rtl-c                  d9fbe95: no FSM recoding, ``last_beat``     130,522  21,873.7     passes (a)
+                          with an initial value of zero
+   =====================  ==========================================  =======  ===========  ==================
+
+(a) 12,536 of 12,538 registers proved, two (``u_ahb_if.hrdata[30:31]``)
+on 64 random runs of 20,000 cycles with no difference; the check failed
+only on its stale pending row.
+Areas include the macros' Liberty area.
+
+Turning FSM recoding off (``fsm_encoding`` ``none`` on every wire in the
+synthesis hook) paired ``switch_wait``; an initial value of zero on the
+``last_beat`` wire stops ``opt_dff`` from replacing the three bits, and the
+mapped flip-flops carry no initial value (``synth.v`` of ``release-1.0``
+holds none).
+d9fbe95 puts both in the flow, and the release run was built with it.
+
+``synth-opt-hier-fsm``'s netlist, placed without timing and stitched
+(``rtl-x``, ``FLOW_PLACE_REPAIR=0``) with the hook of d9fbe95 and
+``SYNTH_OPT_HIER``, still gave 8 of 12,177 registers differing on the
+stitched database: ``u_twiddle_seq.span``, six bits of
+``u_butterfly.total[0]`` and ``u_post_mult.digits_im[2]``, with
+``u_butterfly.tree_part[0:1].total_rows[96]`` and ``twiddle_im[64]``
+without a partner in the netlist, so removing the logic behind open
+ports alone does not clear the points that scan stitching exposes.
