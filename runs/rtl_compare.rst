@@ -221,3 +221,21 @@ stitched database: ``u_twiddle_seq.span``, six bits of
 ``u_butterfly.tree_part[0:1].total_rows[96]`` and ``twiddle_im[64]``
 without a partner in the netlist, so removing the logic behind open
 ports alone does not clear the points that scan stitching exposes.
+
+On the stitched database of ``release-1.0`` (d9fbe95; partial run
+``rtl-cs``, the same check on a folder that holds that database as the
+final one), 13 of 12,196 registers differ: ``u_twiddle_seq.position[1]``
+to ``[4]`` and ``span``, which differ, and ``u_twiddle_seq.position[0]``,
+six bits of ``u_butterfly.total[0]`` and ``u_post_mult.digits_im[2]``,
+which have no match.
+204 netlist registers have no partner: 95 in ``u_twiddle_seq``, 47 in
+``u_write_seq``, 39 in ``u_read_seq``, 16 in the AHB FIFO's
+``value[30:31]`` and 7 in ``u_twiddle_gen``, which are the flip-flops
+behind ports that the parent leaves open, as described above for
+``u_twiddle_seq``; 27 RTL registers have none.
+So the state-encoding and ``last_beat`` fix holds, and what is left is
+the class of dead flip-flops that scan stitching makes visible, which
+stays in the pending list.
+Not tried: removing flip-flops whose output drives nothing before scan
+insertion, which would change the placement's input and needs a full
+run.
