@@ -192,19 +192,19 @@ The flops' scan output is the inverting ``QN`` of ``SDFHx*``, so a chain
 inverts at every flop; ``make scan-shift`` shifts a pattern through every
 chain of the final netlist and checks it at the outputs.
 
-.. table:: Scan chains (stitched database of ``flow-close``)
+.. table:: Scan chains (stitched database of ``release-1.0``)
 
    =====  =====  ======  ===============  =================
    chain  clock  length  input            output
    =====  =====  ======  ===============  =================
-   0      clk    1,684   ``scan_in[0]``   ``scan_out[0]``
-   1      clk    1,685   ``scan_in[1]``   ``scan_out[1]``
-   2      clk    1,685   ``scan_in[2]``   ``scan_out[2]``
-   3      clk    1,685   ``scan_in[3]``   ``scan_out[3]``
-   4      clk    1,685   ``scan_in[4]``   ``scan_out[4]``
-   5      clk    1,685   ``scan_in[5]``   ``scan_out[5]``
-   6      clk    1,685   ``scan_in[6]``   ``scan_out[6]``
-   7      hclk   488     ``scan_in[7]``   ``scan_out[7]``
+   0      clk     1,684  ``scan_in[0]``   ``scan_out[0]``
+   1      clk     1,684  ``scan_in[1]``   ``scan_out[1]``
+   2      clk     1,685  ``scan_in[2]``   ``scan_out[2]``
+   3      clk     1,684  ``scan_in[3]``   ``scan_out[3]``
+   4      clk     1,685  ``scan_in[4]``   ``scan_out[4]``
+   5      clk     1,684  ``scan_in[5]``   ``scan_out[5]``
+   6      clk     1,685  ``scan_in[6]``   ``scan_out[6]``
+   7      hclk      486  ``scan_in[7]``   ``scan_out[7]``
    =====  =====  ======  ===============  =================
 
 Routing over and around the slice

@@ -50,6 +50,15 @@ Areas are standard cells without the macros.
    drt-retry (i)        ECO reroute         --         --         --        --      2,279   --      close_leaves.rst
    drt-ndr (i)          ECO reroute         --         --         --        --      0       --      close_leaves.rst
    close-3 (j)          ECO swaps           +7.4       0         +0.3       0       0       18,612  close_leaves.rst
+   close-4 (k)          ECO swaps           +4.1       --        +5.2       --      --      18,851  close_leaves.rst
+   clean-a (l)          global placement    --         --        --         --      --      --      rtl_compare.rst
+   rtl-a                floorplan           --         --        --         --      --      --      rtl_compare.rst
+   rtl-a2               floorplan           --         --        --         --      --      --      rtl_compare.rst
+   synth-fsm            floorplan           --         --        --         --      --      --      rtl_compare.rst
+   synth-opt-hier-fsm   floorplan           --         --        --         --      --      --      rtl_compare.rst
+   rtl-x                stitching           --         --        --         --      --      --      rtl_compare.rst
+   rtl-c                floorplan           --         --        --         --      --      --      rtl_compare.rst
+   rtl-cs               stitching           --         --        --         --      --      --      rtl_compare.rst
    ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
 
 The letters mark runs that ended early or were judged apart:
@@ -96,6 +105,13 @@ routed every net again without timing for the clock guides, and
 Their timing columns are the flow's own after extraction, ``close-3``'s
 after the swaps; ``whole-close2`` and ``whole-close3`` are the whole
 sign-off runs on them.
+Run (k) goes on from ``flow-close``'s stitched database with the
+scripts of 5999d54; its timing columns are those that its whole sign-off
+run printed, and its reports were lost with the machine.
+Run (l) is the clean build of 5999d54, stopped in global placement once
+its floorplan database had shown the last comparison points that
+synthesis made; the ``rtl-*`` and ``synth-*`` runs are the comparison
+with the RTL on a floorplan or stitched database, without a layout.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
 The ``cts-leaf4*`` runs are trials of the clock stage on ``flow-full``'s
