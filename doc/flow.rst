@@ -664,38 +664,31 @@ the clock tree.
 Results
 -------
 
-The figures are those of a full run of the flow, timed at the slow corner
-with 5% OCV and the specification's clock uncertainty, with ideal clocks.
+The figures are those of ``release-1.0``, ``make signoff`` from a clean
+checkout of d9fbe95 on twelve threads; its run record ("Release 1.0")
+gives the time and peak memory of each stage.
+Slacks are the flow's own, at SS for setup and FF for hold in the mission
+mode, with 5% OCV and the specification's clock uncertainty.
 
-.. table:: Synthesis and outline
+.. table:: Flow figures of release-1.0
 
-   ==========================  ======================
-   figure                      value
-   ==========================  ======================
-   cells after synthesis       127,226
-   cell area                   16,682.8 um2
-   macro area                  5,056.1 um2
-   core                        258.768 x 162.000 um
-   die                         260.928 x 164.160 um
-   starting utilization        51.9%
-   ==========================  ======================
+   ==============================  ==================================
+   figure                          value
+   ==============================  ==================================
+   cells after synthesis           130,522 (with the ten macros)
+   cell area after synthesis       16,920.4 um2 (macros 5,056.1 um2)
+   core                            258.768 x 162.000 um
+   die                             260.928 x 164.160 um
+   placement: WNS, hold            +20.1 ps, +10.0 ps
+   clock tree: WNS, hold           +20.7 ps, +10.0 ps
+   global route: WNS, hold         -0.4 ps, +9.4 ps, no overflow
+   detailed route: WNS, hold       -2.6 ps, +1.3 ps, no violation
+   after the ECO swaps             +4.8 ps, +1.3 ps (shift +1.3 ps)
+   cells after routing             133,077 (fill, taps, caps aside)
+   cell area after routing         18,586.5 um2
+   RVT, LVT, SLVT                  57.5%, 38.8%, 3.7%
+   wire                            922,701 um, 1,355,208 vias
+   ==============================  ==================================
 
-.. table:: Placement
-
-   ==========================  ======================
-   figure                      value
-   ==========================  ======================
-   cells without taps, ties    125,617
-   cell area                   17,543.9 um2
-   utilization                 54.9%
-   setup WNS, TNS (slow)       +20.0 ps, 0 ps
-   hold WNS (fast)             +10.0 ps
-   RVT, LVT, SLVT              60.4%, 38.8%, 0.8%
-   hold buffers                1,091
-   ==========================  ======================
-
-The setup and hold slacks are the repair margins, so both corners are met
-with 20 ps and 10 ps to spare before the clock tree.
-The worst setup paths run from ``round_from_butterfly`` through about
-1,000 loads and six buffers (300 ps) into the butterfly's pair adders and
-carry-save rows.
+The wire length and via count are the sign-off's reading of the final
+database; the rest is from the flow's stage summaries.

@@ -21,23 +21,20 @@ In the shift mode both clocks run at 100 MHz from their own ports.
 
 The insertion delays below are from the port to every flip-flop and
 macro clock pin of the routed slice, extracted with OpenRCX (``make
-clock-report`` on the final database of run ``close-3``).
+clock-report`` on the final database of run ``release-1.0``).
 The top balances its spine to them.
-The ``clk`` skew at SS is 0.5 ps over the limit because of one flip-flop
-(``u_main_reset/chain[1]`` at 245.8 ps); the next earliest pin arrives at
-251.2 ps.
 
-.. table:: Clock arrivals at the slice's sinks (ps, close-3)
+.. table:: Clock arrivals at the slice's sinks (ps, release-1.0)
 
    ======  ======  ========  ======  ======
    clock   corner  earliest  latest  skew
    ======  ======  ========  ======  ======
-   clk     SS      245.8     326.3   80.5
-   clk     TT      191.8     249.4   57.7
-   clk     FF      159.2     208.8   49.6
-   hclk    SS      199.8     229.8   30.0
-   hclk    TT      150.1     175.3   25.2
-   hclk    FF      124.3     147.0   22.7
+   clk     SS      258.9     330.9   72.0
+   clk     TT      199.8     255.4   55.5
+   clk     FF      167.6     215.2   47.6
+   hclk    SS      218.6     230.2   11.6
+   hclk    TT      164.2     175.4   11.2
+   hclk    FF      135.7     146.9   11.2
    ======  ======  ========  ======  ======
 
 The top may stop ``clk`` of an idle slice.
@@ -230,20 +227,20 @@ Each rail of the slice is fed at its M9 straps, which are its supply pins,
 at points 50 um apart along every strap of that rail.
 The slice's static drop is held to 3% per rail with that feed; the top's
 own drop adds to it.
-With that feed the sign-off's static analysis read 2.58% on VDD and
-2.03% on VSS (run ``whole-close3``), with the power of the sustained
+With that feed the sign-off's static analysis read 2.69% on VDD and
+1.93% on VSS (run ``release-1.0``), with the power of the sustained
 workload at TT, 124.9 mW, in which the banks and stores count 1.5 mW and
 2.5 mW each, since their views carry no power.
 
-.. table:: Threshold-voltage mix and leakage (make leakage, close-3)
+.. table:: Threshold-voltage mix and leakage (make leakage, release-1.0)
 
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
    flavour  cells     cells    area (um2)  area     leakage SS   leakage TT   leakage FF
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
-   RVT      81,399    58.6%    10,923.7    57.9%    85.3 uW      6.1 uW       5.6 uW
-   LVT      52,151    37.6%    6,967.4     37.0%    481.0 uW     49.3 uW      26.7 uW
-   SLVT     5,294     3.8%     964.6       5.1%     655.6 uW     107.9 uW     69.4 uW
-   all      138,844   100%     18,855.7    100%     1,221.9 uW   163.4 uW     101.8 uW
+   RVT      82,043    59.2%    10,981.6    58.3%    85.8 uW      6.2 uW       5.7 uW
+   LVT      51,661    37.3%    6,925.0     36.8%    477.6 uW     49.0 uW      26.5 uW
+   SLVT     4,953     3.6%     923.9       4.9%     640.2 uW     105.4 uW     67.8 uW
+   all      138,657   100%     18,830.6    100%     1,203.6 uW   160.6 uW     100.0 uW
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
 
 The table counts the cells with a Liberty view (fill, decap and taps

@@ -59,6 +59,7 @@ Areas are standard cells without the macros.
    rtl-x                stitching           --         --        --         --      --      --      rtl_compare.rst
    rtl-c                floorplan           --         --        --         --      --      --      rtl_compare.rst
    rtl-cs               stitching           --         --        --         --      --      --      rtl_compare.rst
+   release-1.0 (m)      ECO swaps           +4.8       0         +2.4       0       0       18,831  release.rst
    ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
 
 The letters mark runs that ended early or were judged apart:
@@ -112,6 +113,11 @@ Run (l) is the clean build of 5999d54, stopped in global placement once
 its floorplan database had shown the last comparison points that
 synthesis made; the ``rtl-*`` and ``synth-*`` runs are the comparison
 with the RTL on a floorplan or stitched database, without a layout.
+Run (m) is ``make signoff`` from a clean checkout of d9fbe95; its setup
+and hold columns are the whole sign-off run's (setup at SS, hold at FF,
+both modes), its area is the sign-off's cell area, and ``record-1.0`` and
+``release-check-1.0`` are the recording and release sign-off runs on its
+final database.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
 The ``cts-leaf4*`` runs are trials of the clock stage on ``flow-full``'s
