@@ -84,3 +84,25 @@ limit.
 The ``record`` item compares the run with ``runs/signoff.csv``, which
 held ``close-3``'s figures; the recording run on the same database
 follows.
+
+Own checks, record and views
+----------------------------
+
+``make signoff`` then ran the own checks on the same final database, and
+all passed: ``make vt-mix`` (3.57% SLVT and 59.17% RVT of 138,657 logic
+cells), ``make clock-report`` (``clk`` 258.9 to 330.9 ps at SS, 72.0 ps
+of skew; 55.5 ps at TT and 47.6 ps at FF; ``hclk`` 230.2 ps and 11.6 ps
+at SS), ``make scan-shift`` (8 of 8 chains) and ``make four-state-final``
+(14 of 14 outputs).
+``make signoff`` took 4 h 1 min with a peak of 46.6 GB (``/usr/bin/time``)
+and exited with an error for the sign-off run's verdict alone.
+
+``record-1.0``, ``signoff run signoff/cdeq_slice.toml --record -j 6`` on
+the same database, run beside the own checks with the pending list of
+23f796b, ended in SIGNOFF FAIL with 26 checks passed, ``electrical``
+failed, ``rtl`` open and ``record`` not applicable, and wrote
+``runs/signoff.csv``.
+``make views FLOW_THREADS=4``, ``make check-views`` and ``make
+check-views-test`` ran on the same database and passed (the test sees the
+check fail on a LEF without ``hready``).
+``make leakage`` gave the leakage table of the integration notes.
