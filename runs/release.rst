@@ -106,3 +106,14 @@ failed, ``rtl`` open and ``record`` not applicable, and wrote
 check-views-test`` ran on the same database and passed (the test sees the
 check fail on a LEF without ``hready``).
 ``make leakage`` gave the leakage table of the integration notes.
+
+``release-check-1.0``, ``signoff run signoff/cdeq_slice.toml --release
+-j 12`` on the same database with the pending list and record of a418655:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cdeq_slice (not signed off): 27 passed; failed: rtl,
+   electrical; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``record`` passed 16 of 16 items; ``rtl`` and ``electrical`` fail because
+the release bars fail every open item.
