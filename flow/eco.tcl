@@ -20,6 +20,20 @@ set setup_before [sta::worst_slack -max -corner slow]
 set hold_before [sta::worst_slack -min -corner fast]
 set hold_slow_before [sta::worst_slack -min -corner slow]
 
+# pins over the Liberty's slew limit (0.32 ns, sign-off's) at either corner
+proc slew_violators {} {
+  with_output_to_variable report {report_check_types -max_slew -violators}
+  set pins {}
+  foreach line [split $report \n] {
+    if {[regexp {^\s*(\S+)\s+[\d.]+\s+[\d.]+\s+-[\d.]+\s+\(VIOLATED\)} $line -> pin]} {
+      lappend pins $pin
+    } elseif {[string match *VIOLATED* $line]} {
+      error "eco: unparsed slew line: $line"
+    }
+  }
+  return [lsort -unique $pins]
+}
+
 # pins of every signal and clock net, to find the nets that the round touches
 proc net_pins {} {
   set pins [dict create]
@@ -40,25 +54,36 @@ proc net_pins {} {
 source flow/modes.tcl
 
 # repair round
-# the round balances the clk tree on the extracted arrivals at the slow
-# corner, repairs slew with a margin, setup at the slow corner and hold at
-# the fast one in the mission mode, then hold in the shift mode, and checks
-# the mission mode again; new and resized cells are legalized around locked
-# neighbours, and the nets whose pins changed lose their wires and get new
-# guides. eco_route.tcl routes them in a session of its own, which holds the
-# router's 40 GB without the timer's; in one session the round reached 48.9 GB
-# on a 47 GB machine (flow-close).
-# the reroute does not converge yet: on flow-close's routed database its
-# first pass left 843 spacing markers on M1 and 1,445 on M2 that the second
-# did not reduce, with pins that lost their access points 9 to 42 um from
-# any changed cell, so the round runs only with FLOW_ECO_REPAIR=1 and the
-# routed database passes on unchanged otherwise
+# the routed wires of some long nets run well beyond what global routing
+# estimated, and their extracted slew broke the limit of 0.32 ns at SS on
+# 16 pins in the crossbar beside the banks (release-1.0: 0.4055 ns at worst,
+# behind x1 flops and x2 buffers driving 23 to 44 fF). The round repairs
+# slew and capacitance on the routed stage's extraction with a margin, so
+# that the buffers land where the routed wires are long, then repairs setup
+# at the slow corner and hold at the fast one, in the mission mode and the
+# shift mode, only where the routed slack is negative. New and resized cells
+# are legalized around locked neighbours, and the nets whose pins changed
+# lose their wires and get new guides; eco_route.tcl routes them in a
+# session of its own, which holds the router's memory without the timer's
+# (in one session a wider round reached 48.9 GB on a 47 GB machine,
+# flow-close). On release-1.0's routed database and sign-off's extraction
+# the repair took 17 buffers on 24 nets and resized 3 cells (probe
+# eco-slew-probe).
+# FLOW_ECO_BALANCE=1 adds one round of clock balancing on the extracted
+# arrivals ahead of the repair; its reroute did not converge in flow-close
+# (843 spacing markers on M1 and 1,445 on M2 after the second pass, while
+# the tree's nets carried their non-default rule), and the clock meets its
+# skew without it, so it is off. FLOW_ECO_REPAIR=0 passes the routed
+# database on unchanged.
 read_shift_constraints
 set hold_shift_before [sta::worst_slack -min -corner fast]
 read_func_constraints
 set repaired 0
 set balance_count 0
-set eco_repair [expr {[info exists ::env(FLOW_ECO_REPAIR)] && $::env(FLOW_ECO_REPAIR)}]
+set slew_before [llength [slew_violators]]
+set slew_after $slew_before
+set eco_repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
+set eco_balance [expr {[info exists ::env(FLOW_ECO_BALANCE)] && $::env(FLOW_ECO_BALANCE)}]
 if {$eco_repair} {
   set before [net_pins]
   set masters [dict create]
@@ -71,21 +96,32 @@ if {$eco_repair} {
   remove_fillers
   global_route -start_incremental
 
-  # clock balance on extracted arrivals
-  # the tree was balanced on wires estimated from placement to 70 ps at the
-  # slow corner; extracted, clk spread over 107.8 ps there (235.5 to 343.3,
-  # flow-close), the early end on the free registers' branch, so one round
-  # pads the early subtrees again on the routed arrivals
-  set balance_rounds 0
-  set balance_prefix skew_eco
-  source flow/clock_balance.tcl
+  if {$eco_balance} {
+    # the tree was balanced on wires estimated from placement to 70 ps at
+    # the slow corner; extracted, clk spread over 107.8 ps there (235.5 to
+    # 343.3, flow-close)
+    set balance_rounds 0
+    set balance_prefix skew_eco
+    source flow/clock_balance.tcl
+  }
 
   repair_design -slew_margin 15 -cap_margin 10
-  repair_setup_and_hold $eco_setup_margin $eco_hold_margin
+  set slew_after [llength [slew_violators]]
+  if {[sta::worst_slack -max -corner slow] < 0} {
+    repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 20 -verbose
+  }
+  if {[sta::worst_slack -min -corner fast] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+  }
   read_shift_constraints
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+  if {[sta::worst_slack -min -corner fast] < 0} {
+    repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+    read_func_constraints
+    if {[sta::worst_slack -min -corner fast] < 0} {
+      repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
+    }
+  }
   read_func_constraints
-  repair_timing -hold -hold_margin $eco_hold_margin -allow_setup_violations -verbose
 
   # unchanged cells stay where they are
   set locked {}
@@ -128,5 +164,7 @@ puts $summary "hold_wns_before_ps [format %.1f $hold_before]"
 puts $summary "hold_wns_slow_before_ps [format %.1f $hold_slow_before]"
 puts $summary "hold_wns_shift_before_ps [format %.1f $hold_shift_before]"
 puts $summary "clock_balance_buffers $balance_count"
+puts $summary "slew_violators_before $slew_before"
+puts $summary "slew_violators_after_repair $slew_after"
 puts $summary "nets_rerouted $repaired"
 close $summary
