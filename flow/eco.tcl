@@ -80,6 +80,7 @@ set hold_shift_before [sta::worst_slack -min -corner fast]
 read_func_constraints
 set repaired 0
 set balance_count 0
+set span_buffers 0
 set slew_before [llength [slew_violators]]
 set slew_after $slew_before
 set eco_repair [expr {![info exists ::env(FLOW_ECO_REPAIR)] || $::env(FLOW_ECO_REPAIR)}]
@@ -105,7 +106,68 @@ if {$eco_repair} {
     source flow/clock_balance.tcl
   }
 
+  # loads over the limit less the margin, before the repair
+  set slew_limit_ps 320.0
+  set_max_transition [expr {$slew_limit_ps * 0.85}] [current_design]
+  set margin_loads {}
+  foreach name [slew_violators] {
+    set pin [sta::find_pin $name]
+    if {$pin ne "NULL" && $pin ne "" && [get_property $pin direction] eq "input"} {
+      lappend margin_loads $name
+    }
+  }
+  set_max_transition $slew_limit_ps [current_design]
+
   repair_design -slew_margin 15 -cap_margin 10
+
+  # long spans left by the repair
+  # repair_design buffers on estimated wires and can leave its buffer at the
+  # driver's end of a long routed wire (eco-1: u_bank_xbar/_12851_/A at
+  # 0.330 ns behind a BUFx2 152 um away), so a load that was over the margin
+  # and still lies far from its driver gets a buffer halfway
+  set span_limit_um 60.0
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  set spans [dict create]
+  foreach name $margin_loads {
+    set pin [sta::find_pin $name]
+    set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+    set driver_box NULL
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver_box [$iterm getBBox]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        set driver_box [$bterm getBBox]
+      }
+    }
+    if {$driver_box eq "NULL"} {
+      error "eco: no driver on [$net getName]"
+    }
+    set load_box [[sta::sta_to_db_pin $pin] getBBox]
+    set span [expr {(abs([$driver_box xCenter] - [$load_box xCenter])
+                     + abs([$driver_box yCenter] - [$load_box yCenter])) / $dbu}]
+    if {$span > $span_limit_um} {
+      dict lappend spans [$net getName] [list $name [$driver_box xCenter] [$driver_box yCenter] [$load_box xCenter] [$load_box yCenter]]
+    }
+  }
+  set span_buffers 0
+  dict for {net_name loads} $spans {
+    set pins {}
+    set load_x 0.0
+    set load_y 0.0
+    foreach load $loads {
+      lassign $load name driver_x driver_y x y
+      lappend pins $name
+      set load_x [expr {$load_x + $x / double([llength $loads])}]
+      set load_y [expr {$load_y + $y / double([llength $loads])}]
+    }
+    set location [list [expr {($driver_x + $load_x) / 2 / $dbu}] [expr {($driver_y + $load_y) / 2 / $dbu}]]
+    insert_buffer -buffer_cell BUFx4f_ASAP7_75t_L -net $net_name -load_pins $pins -location $location \
+      -buffer_name span_buffer -net_name span_net
+    incr span_buffers
+  }
   set slew_after [llength [slew_violators]]
   if {[sta::worst_slack -max -corner slow] < 0} {
     repair_timing -setup -setup_margin $eco_setup_margin -repair_tns 20 -verbose
@@ -166,5 +228,6 @@ puts $summary "hold_wns_shift_before_ps [format %.1f $hold_shift_before]"
 puts $summary "clock_balance_buffers $balance_count"
 puts $summary "slew_violators_before $slew_before"
 puts $summary "slew_violators_after_repair $slew_after"
+puts $summary "span_buffers $span_buffers"
 puts $summary "nets_rerouted $repaired"
 close $summary
