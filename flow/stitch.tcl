@@ -1,6 +1,145 @@
 source flow/common.tcl
 
 read_db $out/placed.odb
+
+# registers that feed nothing
+# hierarchical synthesis keeps the registers behind outputs that a parent
+# leaves open (the sequencers' spare outputs, the twiddle valid pipeline); once
+# stitched they would drive a scan input and count as state in the rtl
+# comparison, so they go with the logic that feeds only them, before the
+# timing setup reads the netlist
+set block [ord::get_db_block]
+
+# live cells, back from the outputs and macro inputs
+set pending {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getIoType] eq "OUTPUT" && [$bterm getNet] ne "NULL"} {
+    lappend pending [$bterm getNet]
+  }
+}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend pending [$iterm getNet]
+      }
+    }
+  }
+}
+set seen [dict create]
+set live [dict create]
+for {set index 0} {$index < [llength $pending]} {incr index} {
+  set net [lindex $pending $index]
+  if {[dict exists $seen [$net getId]]} {
+    continue
+  }
+  dict set seen [$net getId] 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] || [dict exists $live [$inst getId]]} {
+      continue
+    }
+    dict set live [$inst getId] 1
+    foreach input [$inst getITerms] {
+      if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+        lappend pending [$input getNet]
+      }
+    }
+  }
+}
+
+# each dead flop goes with the dead logic around it, taken whole so that no
+# pin is left undriven; a group that holds an input port's only reader stays,
+# so that the port is still read (hwdata[30:31] into the fifo)
+set dead_flops {}
+set removed {}
+set grouped [dict create]
+foreach flop [$block getInsts] {
+  if {![string match SDF* [[$flop getMaster] getName]] || [dict exists $live [$flop getId]] || [dict exists $grouped [$flop getId]]} {
+    continue
+  }
+  set group [list $flop]
+  dict set grouped [$flop getId] 1
+  for {set index 0} {$index < [llength $group]} {incr index} {
+    foreach iterm [[lindex $group $index] getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        continue
+      }
+      if {[$iterm isOutputSignal]} {
+        set others [$net getITerms]
+      } else {
+        set others [list [$net getFirstOutput]]
+      }
+      foreach other $others {
+        if {$other eq "NULL" || $other eq $iterm} {
+          continue
+        }
+        set inst [$other getInst]
+        if {[dict exists $live [$inst getId]] || [dict exists $grouped [$inst getId]] || [[$inst getMaster] isBlock]} {
+          continue
+        }
+        lappend group $inst
+        dict set grouped [$inst getId] 1
+      }
+    }
+  }
+
+  set members [dict create]
+  foreach inst $group {
+    dict set members [$inst getId] 1
+  }
+  set reads_port 0
+  foreach inst $group {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {![$iterm isInputSignal] || $net eq "NULL" || [llength [$net getBTerms]] == 0} {
+        continue
+      }
+      if {[$net getITermCount] > [llength $group]} {
+        continue
+      }
+      set outside 0
+      foreach other [$net getITerms] {
+        if {![dict exists $members [[$other getInst] getId]]} {
+          incr outside
+        }
+      }
+      if {$outside == 0} {
+        set reads_port 1
+      }
+    }
+  }
+  if {$reads_port} {
+    continue
+  }
+  foreach inst $group {
+    if {[string match SDF* [[$inst getMaster] getName]]} {
+      lappend dead_flops [$inst getName]
+    }
+  }
+  lappend removed {*}$group
+}
+
+set touched {}
+foreach inst $removed {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] ne "NULL"} {
+      lappend touched [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+foreach net [lsort -unique $touched] {
+  if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "removed [llength $dead_flops] scan flops and [expr {[llength $removed] - [llength $dead_flops]}] cells of the logic around them that feed nothing"
+foreach name $dead_flops {
+  puts "  $name"
+}
+
 source flow/corners.tcl
 read_sdc constraints/cdeq_slice_func.sdc
 set_dont_use [get_lib_cells $dont_use]
@@ -188,5 +327,7 @@ foreach chain $numbered {
   incr index
 }
 puts $summary "chain_ends_moved $moved"
+puts $summary "dead_flops_removed [llength $dead_flops]"
+puts $summary "dead_cells_removed [expr {[llength $removed] - [llength $dead_flops]}]"
 puts $summary "link_total_um [format %.0f [expr {double($wire_total) / $dbu}]]"
 close $summary

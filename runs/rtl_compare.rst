@@ -236,6 +236,70 @@ behind ports that the parent leaves open, as described above for
 So the state-encoding and ``last_beat`` fix holds, and what is left is
 the class of dead flip-flops that scan stitching makes visible, which
 stays in the pending list.
-Not tried: removing flip-flops whose output drives nothing before scan
-insertion, which would change the placement's input and needs a full
-run.
+Dead flip-flops on the chains
+-----------------------------
+
+The check was then run on ``release-1.0``'s databases on either side of
+scan stitching, each in a folder that holds ``synth.v`` and the database
+as the final one (``signoff run --only rtl -D flow=...``).
+The placed database, whose scan flops already have SI and SE on
+``scan_en``, passes; the stitched one gives the 13 points again; and the
+stitched database with only the 229 SI pins that dead flops drive put back
+on ``scan_en`` passes, with no cell removed and the live chain order
+unchanged.
+So placement plays no part, and the dead flops alone cause all 13 points,
+the ``u_butterfly`` and ``u_post_mult`` ones included.
+
+Tracing back from the output ports and macro inputs of the placed
+database finds 230 flops that reach neither an output, a macro input nor
+a live flop: 116 in ``u_twiddle_seq``, 48 in ``u_write_seq``, 39 in
+``u_read_seq``, 16 in the AHB FIFO's ``value[30:31]``, 7 in
+``u_twiddle_gen`` and 4 in ``u_block_ctrl``'s ``overlap``.
+Stitching makes each of them drive a scan input, 229 the next flop's SI
+and one a ``scan_out`` buffer.
+The netlist keeps all ten bits of ``u_twiddle_seq``'s ``position[1]`` to
+``[4]`` and six of ``span``, while the RTL read flat keeps only the four
+low bits of each; once the dead bits count as state, the low bits lose
+their partners.
+``u_butterfly.total[0]``'s bits 30 to 32 and 63 to 65 read a sign bit that
+synthesis keeps once for four row bits (the RTL's ``total_rows[96]`` has
+no netlist flop, and the check names it), and ``u_post_mult.digits_im[2]``
+reads ``twiddle_im[64]``, which ``u_twiddle_gen`` drives from bit 63 by a
+buffer.
+Why dead flops on the chains stop the check from pairing those merged
+duplicates, which it pairs on the unstitched databases, was not settled.
+
+The stitch stage now removes every dead scan flop with the logic around
+it that feeds only dead cells, before it builds the chains (``rtl-dead``,
+``flow/stitch.tcl`` on a copy of ``release-1.0``'s placed database, two
+minutes).
+A first version that removed only the fan-in left 62 pins undriven and
+``hwdata[30:31]`` unread, so each group is taken whole, and a group that
+holds an input port's only reader stays (the FIFO's 16 flops).
+It removed 214 flops and 1,389 other cells, and the chains became six of
+1,654 flops and one of 1,653 on ``clk`` and one of 486 on ``hclk``.
+
+.. table:: Check on release-1.0's databases around stitching
+
+   ====================  ===============================  ==========================================
+   run                   database                         rtl
+   ====================  ===============================  ==========================================
+   rtl-placed            placed                           12,536 of 12,538 proved, 2 on random runs
+   rtl-stitched          stitched (as ``rtl-cs``)         13 of 12,196 differ
+   rtl-unlink            stitched, dead flops' SI links   12,536 of 12,538 proved, 2 on random runs
+                         put back on ``scan_en``
+   rtl-dead              stitched by the new stage        12,536 of 12,538 proved, 2 on random runs
+   ====================  ===============================  ==========================================
+
+The two registers on random runs are ``u_ahb_if.hrdata[30:31]``, with no
+difference in 64 runs of 20,000 cycles, as on ``rtl-c``.
+Each of these runs failed only its ``pending/*`` item, which asks for the
+pending row to go once nothing fails under it.
+On ``rtl-dead``'s database the sign-off's ``structure`` (7 of 7) and
+``equiv`` (12,067 of 12,067 registers) checks passed, and ``make
+scan-shift``'s script on a netlist written from it shifted all eight
+chains without a mismatch.
+Nothing after stitching (clock tree, routing, timing, the gate-level
+bench, the whole sign-off) has run with the new stage yet, so the final
+database of the release still holds the 13 points, and the pending row
+stays until a whole build shows the check passing.
