@@ -230,7 +230,24 @@ summary figures, with the share of each threshold voltage),
 Scan stitching
 --------------
 
-The stitch stage orders the scan flops of each clock along a serpentine of
+The stitch stage first removes the flip-flops that feed nothing.
+Hierarchical synthesis keeps the registers behind module outputs that the
+parent leaves open (spare outputs of the address sequencers, the upper
+bits of ``u_twiddle_seq``'s position words, the twiddle valid pipeline).
+They are harmless until stitched, but a dead flop that drives a scan input
+counts as state in the sign-off's comparison with the RTL, which then
+fails to pair its neighbours (run record "Comparison with the RTL and
+memory mapping").
+The stage traces the live cells back from the output ports and the macro
+inputs, and removes each dead scan flop with the logic that feeds only
+dead cells, taken as a whole group so that no pin is left undriven.
+A group that holds the only reader of an input port stays, so that the
+port is still read (the AHB FIFO's ``value[30:31]`` behind
+``hwdata[30:31]``).
+On ``release-1.0``'s placed database this removed 214 flops and 1,389
+other cells (partial run ``rtl-dead``).
+
+It then orders the scan flops of each clock along a serpentine of
 3 um horizontal stripes, left to right and back, and cuts the order into
 seven chains on ``clk`` and one on ``hclk`` of nearly equal length.
 A chain that would end on a synchronizer's first stage takes the nearest
@@ -386,16 +403,21 @@ ECO and finishing
 -----------------
 
 The ECO stage times the routed database on the routed stage's SPEF,
-swaps the threshold-voltage flavour of cells to mend slew, setup and hold
-without touching the wires, and with ``FLOW_ECO_REPAIR=1`` runs a repair
-round with a reroute before the swaps.
-In that round ``flow/eco.tcl`` removes the fill and balances the ``clk`` tree once more
-on the extracted arrivals at SS, with the clock stage's balancing script
-in a single round.
-It then runs ``repair_design`` with a margin of 15% on slew and 10% on
-capacitance, repairs setup at SS and hold at FF with a margin of 5 ps in
-the mission mode, then hold in the shift mode, and then hold in the
-mission mode again.
+repairs slew in a round with a reroute, and then swaps the
+threshold-voltage flavour of cells to mend slew and setup without
+touching the wires.
+Routed wires of some long nets run well beyond what global routing
+estimated, so slew is repaired again on the extracted parasitics.
+``flow/eco.tcl`` removes the fill, notes every load pin over the slew
+limit less 15%, and runs ``repair_design`` with a margin of 15% on slew
+and 10% on capacitance.
+``repair_design`` places its buffers on estimated wires and can leave one
+at the driver's end of a long routed wire, so every noted load that still
+lies more than 60 um (Manhattan) from its driver then gets a ``BUFx4f``
+halfway between the driver and the loads.
+Setup at SS and hold at FF are repaired with a margin of 5 ps only where
+the extracted slack is negative, hold in the shift mode as well, and then
+the mission mode is checked again.
 The shift constraints are read with ``scan_en`` and ``test_mode`` released,
 because OpenSTA passes no clock edge through a clock gate whose test
 enable is held high and would leave the registers behind every gate
@@ -407,10 +429,15 @@ destroyed and given new guides (``eco_repaired.odb``).
 ``flow/eco_route.tcl`` routes those nets in a session without the timer
 and puts the fill back, and ``flow/eco_extract.tcl`` extracts the result
 and writes ``eco.txt`` with the slacks before and after.
-In one session the round reached 48.9 GB on the 47 GB machine.
+A session that held both the timer and the router reached 48.9 GB on the
+47 GB machine, hence the two sessions.
 A detailed route on a routed database can stop on a pin without an access
 point (DRT-1231) on a net that the repair did not touch, so the route
 then destroys that net's wires too and starts again, up to eight times.
+``FLOW_ECO_BALANCE=1`` adds one round of ``clk`` balancing on the
+extracted arrivals ahead of the repair, with the clock stage's script;
+it is off, since the tree meets its skew without it.
+``FLOW_ECO_REPAIR=0`` leaves the round out.
 
 The threshold-voltage swaps need no reroute, because the flavours of a
 cell share its footprint, pins and metal and differ only in their
@@ -434,18 +461,14 @@ database, to its double spacing against the supply rails and left
 thousands of markers that no pass reduced, while sign-off holds such
 nets to the LEF's spacing; without the rule a probe routed to no
 violation in two passes.
-The repair round with the reroute is off by default until a whole ECO
-run with it has passed sign-off.
-On ``flow-close``'s routed database, with the rule still on, the round
-added 122 cells (44 slew
-buffers, 16 resized registers, 60 hold buffers and 2 clock delay buffers)
-and rerouted 241 nets, and the first routing pass left 4,244 markers.
-The second pass left 2,368, of which 843 were spacing markers on M1 and
-1,445 on M2 that it did not reduce, and the third stopped on DRT-1231 at
-pins 9 to 42 um from the nearest changed cell.
-Fill placed before or after the reroute made no difference.
-Without the repair round the stage only swaps flavours and extracts the
-result again.
+On ``flow-close``'s routed database, with the rule still on, a wider
+round (clock balancing, slew, setup and hold repair) added 122 cells and
+rerouted 241 nets, and its reroute did not converge: 843 spacing markers
+on M1 and 1,445 on M2 stayed after the second pass.
+Without the rule, the round on ``release-1.0``'s routed database
+(``eco-1``) rerouted 50 nets to no violation in six passes, in a session
+of 18 minutes that peaked at 42.9 GB (run record "ECO repair round on
+the release database").
 The final stage writes ``final/cdeq_slice.odb``, its DEF and its netlist
 without fill.
 ``make gds`` streams the DEF through the platform's KLayout script with
