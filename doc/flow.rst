@@ -715,3 +715,8 @@ mode, with 5% OCV and the specification's clock uncertainty.
 
 The wire length and via count are the sign-off's reading of the final
 database; the rest is from the flow's stage summaries.
+``eco-2`` ran the ECO stage again on ``release-1.0``'s routed database
+with the repair round: 31 buffers and 9 resized cells for slew, 22 cells
+one flavour faster for setup, 69 nets rerouted, and then +12.4 ps of
+setup and +1.3 ps of hold in the flow's own timing, 133,108 cells and
+18,589.9 um2 (run record "ECO repair round on the release database").

@@ -21,19 +21,19 @@ In the shift mode both clocks run at 100 MHz from their own ports.
 
 The insertion delays below are from the port to every flip-flop and
 macro clock pin of the routed slice, extracted with OpenRCX (``make
-clock-report`` on the final database of run ``release-1.0``).
+clock-report`` on the final database of run ``eco-2``, release 1.1).
 The top balances its spine to them.
 
-.. table:: Clock arrivals at the slice's sinks (ps, release-1.0)
+.. table:: Clock arrivals at the slice's sinks (ps, eco-2)
 
    ======  ======  ========  ======  ======
    clock   corner  earliest  latest  skew
    ======  ======  ========  ======  ======
-   clk     SS      258.9     330.9   72.0
-   clk     TT      199.8     255.4   55.5
-   clk     FF      167.6     215.2   47.6
+   clk     SS      259.4     330.9   71.6
+   clk     TT      200.2     255.4   55.2
+   clk     FF      167.9     215.2   47.3
    hclk    SS      218.6     230.2   11.6
-   hclk    TT      164.2     175.4   11.2
+   hclk    TT      164.2     175.4   11.1
    hclk    FF      135.7     146.9   11.2
    ======  ======  ========  ======  ======
 
@@ -189,7 +189,7 @@ The flops' scan output is the inverting ``QN`` of ``SDFHx*``, so a chain
 inverts at every flop; ``make scan-shift`` shifts a pattern through every
 chain of the final netlist and checks it at the outputs.
 
-.. table:: Scan chains (stitched database of ``release-1.0``)
+.. table:: Scan chains (stitched database of ``release-1.0``, which ``eco-2`` reused)
 
    =====  =====  ======  ===============  =================
    chain  clock  length  input            output
@@ -228,19 +228,19 @@ at points 50 um apart along every strap of that rail.
 The slice's static drop is held to 3% per rail with that feed; the top's
 own drop adds to it.
 With that feed the sign-off's static analysis read 2.69% on VDD and
-1.93% on VSS (run ``release-1.0``), with the power of the sustained
+1.93% on VSS (run ``eco-2``), with the power of the sustained
 workload at TT, 124.9 mW, in which the banks and stores count 1.5 mW and
 2.5 mW each, since their views carry no power.
 
-.. table:: Threshold-voltage mix and leakage (make leakage, release-1.0)
+.. table:: Threshold-voltage mix and leakage (make leakage, eco-2)
 
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
    flavour  cells     cells    area (um2)  area     leakage SS   leakage TT   leakage FF
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
-   RVT      82,043    59.2%    10,981.6    58.3%    85.8 uW      6.2 uW       5.7 uW
-   LVT      51,661    37.3%    6,925.0     36.8%    477.6 uW     49.0 uW      26.5 uW
-   SLVT     4,953     3.6%     923.9       4.9%     640.2 uW     105.4 uW     67.8 uW
-   all      138,657   100%     18,830.6    100%     1,203.6 uW   160.6 uW     100.0 uW
+   RVT      82,053    59.2%    10,982.7    58.3%    85.8 uW      6.2 uW       5.7 uW
+   LVT      51,676    37.3%    6,925.8     36.8%    477.8 uW     49.0 uW      26.5 uW
+   SLVT     4,959     3.6%     925.4       4.9%     640.9 uW     105.5 uW     67.9 uW
+   all      138,688   100%     18,833.9    100%     1,204.5 uW   160.7 uW     100.1 uW
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
 
 The table counts the cells with a Liberty view (fill, decap and taps

@@ -299,7 +299,16 @@ On ``rtl-dead``'s database the sign-off's ``structure`` (7 of 7) and
 ``equiv`` (12,067 of 12,067 registers) checks passed, and ``make
 scan-shift``'s script on a netlist written from it shifted all eight
 chains without a mismatch.
-Nothing after stitching (clock tree, routing, timing, the gate-level
-bench, the whole sign-off) has run with the new stage yet, so the final
-database of the release still holds the 13 points, and the pending row
-stays until a whole build shows the check passing.
+``dead-grt`` then ran ``make grt FLOW_THREADS=8`` at 694ba0c on a copy of
+``release-1.0``'s placed database: stitching with the new stage, the clock
+tree and global routing with their repairs.
+Global routing had no overflow, and the flow's own timing read -5.2 ps of
+setup at SS (``butterfly_from_mult`` into ``u_butterfly``'s rows, the
+path family that ``release-1.0`` read at -0.4 ps there and the ECO stage
+repairs) and +9.1 ps of hold at FF, with 131,495 cells.
+On its global-routed database the sign-off's ``rtl`` check proved
+12,536 of 12,538 registers, with the same two on random runs, and
+``structure`` and ``equiv`` passed.
+Detailed routing, the ECO stage and the whole sign-off have not run with
+the new stage, so the release database still holds the 13 points, and the
+pending row stays until a whole build shows the check passing.

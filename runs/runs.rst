@@ -9,58 +9,70 @@ Areas are standard cells without the macros.
 
 .. table:: Runs
 
-   ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
+   ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
    run                  stage reached       WNS (ps)   TNS (ns)  hold (ps)  ovfl    DRC     area    record
-   ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
-   synth-area-script    synthesis           --         --        --         --      --      15,912  synth_abc_script.rst
-   synth-speed-script   synthesis           --         --        --         --      --      14,119  synth_abc_script.rst
-   synth                synthesis           --         --        --         --      --      16,558  synth_abc_script.rst
-   place-plain          global placement    -1,509     -1,315    --         --      --      16,661  global_place_timing.rst
-   place-first          detailed placement  -45.2      -1.87     +10.0      --      --      17,614  place_first.rst
-   place-second         detailed placement  +20.0      0         +10.0      --      --      17,544  place_second.rst
-   ci                   detailed placement  -1,672     -693      --         --      --      17,571  ci_placement.rst
-   cts-trial-stock      clock tree          -16.3 (a)  --        --         --      --      --      cts_trial.rst
-   cts-trial-split      clock tree          +20.8      0         +10.0      --      --      18,789  cts_trial.rst
-   flow-first           global route        -60.8 (b)  -0.06     +10.0      26,402  --      18,869  flow_first.rst
-   flow-first-grid      detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --      18,906  flow_first.rst
-   cts-balance          clock tree          +20.3      0         +10.0      --      --      18,518  cts_balance.rst
-   flow-freeze (e)      detailed route      -7.3       -0.07     -5.3       0       39,045  18,891  flow_freeze.rst
-   flow-clean (f)       detailed route      +13.1      0         +7.0       0       30,815  18,564  flow_freeze.rst
-   cts-exp2             clock tree          +17.2      0         +10.0      --      --      18,481  cts_trials.rst
-   cts-exp3             clock tree          --         --        --         --      --      --      cts_trials.rst
-   cts-exp4             clock tree          --         --        --         --      --      --      cts_trials.rst
-   cts-exp5             clock tree          --         --        --         --      --      --      cts_trials.rst
-   rtl-base             floorplan           --         --        --         --      --      --      rtl_compare.rst
-   rtl-memories         floorplan           --         --        --         --      --      --      rtl_compare.rst
-   cts-lvt-rebalance2   clock tree          --         --        --         --      --      --      cts_trials.rst
-   cts-slvt-rebalance2  clock tree          +2.0       0         +10.0      --      --      18,456  cts_trials.rst
-   flow-full (g)        detailed route      -18.1      -0.21     -8.3       0       31,875  18,572  flow_full.rst
-   ir-calib             IR check            --         --        --         --      --      --      ir_grid.rst
-   ir-regrid            IR check            --         --        --         --      --      --      ir_grid.rst
-   cts-leaf4            clock tree          +19.8      0         +10.0      --      --      --      cts_trials.rst
-   cts-leaf4-feed       clock tree          +20.1      0         +10.0      --      --      18,463  cts_trials.rst
-   close-place          detailed placement  +21.5      0         +10.0      --      --      17,761  global_place_timing.rst
-   close-place-plain    detailed placement  +14.1      0         +10.0      --      --      18,287  global_place_timing.rst
-   flow-close (h)       detailed route      +5.4       0         +3.6       0       0       18,586  flow_close.rst
-   synth-opt-hier       synthesis           --         --         --        --      --      14,728  rtl_compare.rst
-   eco-trial (i)        ECO reroute         --         --         --        --      2,368   --      close_leaves.rst
-   close-2 (j)          detailed route      -40.9      -0.74     -1.7       0       0       18,612  close_leaves.rst
-   swap-trial (i)       ECO swaps           +0.1       0         -1.7       --      --      18,612  close_leaves.rst
-   drt-base (i)         ECO reroute         --         --         --        --      --      --      close_leaves.rst
-   drt-retry (i)        ECO reroute         --         --         --        --      2,279   --      close_leaves.rst
-   drt-ndr (i)          ECO reroute         --         --         --        --      0       --      close_leaves.rst
-   close-3 (j)          ECO swaps           +7.4       0         +0.3       0       0       18,612  close_leaves.rst
-   close-4 (k)          ECO swaps           +4.1       --        +5.2       --      --      18,851  close_leaves.rst
-   clean-a (l)          global placement    --         --        --         --      --      --      rtl_compare.rst
-   rtl-a                floorplan           --         --        --         --      --      --      rtl_compare.rst
-   rtl-a2               floorplan           --         --        --         --      --      --      rtl_compare.rst
-   synth-fsm            floorplan           --         --        --         --      --      --      rtl_compare.rst
-   synth-opt-hier-fsm   floorplan           --         --        --         --      --      --      rtl_compare.rst
-   rtl-x                stitching           --         --        --         --      --      --      rtl_compare.rst
-   rtl-c                floorplan           --         --        --         --      --      --      rtl_compare.rst
-   rtl-cs               stitching           --         --        --         --      --      --      rtl_compare.rst
-   release-1.0 (m)      ECO swaps           +4.8       0         +2.4       0       0       18,831  release.rst
-   ===================  ==================  =========  ========  =========  ======  ======  ======  =======================
+   ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
+   synth-area-script    synthesis           --         --        --         --      --      15,912  ABC script at synthesis
+   synth-speed-script   synthesis           --         --        --         --      --      14,119  ABC script at synthesis
+   synth                synthesis           --         --        --         --      --      16,558  ABC script at synthesis
+   place-plain          global placement    -1,509     -1,315    --         --      --      16,661  Timing-driven global placement
+   place-first          detailed placement  -45.2      -1.87     +10.0      --      --      17,614  First placement with timing repair
+   place-second         detailed placement  +20.0      0         +10.0      --      --      17,544  Placement with registered mux selects
+   ci                   detailed placement  -1,672     -693      --         --      --      17,571  Placement without repair
+   cts-trial-stock      clock tree          -16.3 (a)  --        --         --      --      --      Clock tree trials on the second placement
+   cts-trial-split      clock tree          +20.8      0         +10.0      --      --      18,789  Clock tree trials on the second placement
+   flow-first           global route        -60.8 (b)  -0.06     +10.0      26,402  --      18,869  First full flow run
+   flow-first-grid      detailed route (d)  -17.9 (c)  -0.02     +9.3       0       --      18,906  First full flow run
+   cts-balance          clock tree          +20.3      0         +10.0      --      --      18,518  Macro clock buffers and clock balancing
+   flow-freeze (e)      detailed route      -7.3       -0.07     -5.3       0       39,045  18,891  Frozen RTL to detailed routing
+   flow-clean (f)       detailed route      +13.1      0         +7.0       0       30,815  18,564  Frozen RTL to detailed routing
+   cts-exp2             clock tree          +17.2      0         +10.0      --      --      18,481  Clock insertion delay trials
+   cts-exp3             clock tree          --         --        --         --      --      --      Clock insertion delay trials
+   cts-exp4             clock tree          --         --        --         --      --      --      Clock insertion delay trials
+   cts-exp5             clock tree          --         --        --         --      --      --      Clock insertion delay trials
+   rtl-base             floorplan           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-memories         floorplan           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   cts-lvt-rebalance2   clock tree          --         --        --         --      --      --      Clock insertion delay trials
+   cts-slvt-rebalance2  clock tree          +2.0       0         +10.0      --      --      18,456  Clock insertion delay trials
+   flow-full (g)        detailed route      -18.1      -0.21     -8.3       0       31,875  18,572  Clean build to GDS with one routing pass
+   ir-calib             IR check            --         --        --         --      --      --      Static drop at the banks
+   ir-regrid            IR check            --         --        --         --      --      --      Static drop at the banks
+   cts-leaf4            clock tree          +19.8      0         +10.0      --      --      --      Clock insertion delay trials
+   cts-leaf4-feed       clock tree          +20.1      0         +10.0      --      --      18,463  Clock insertion delay trials
+   close-place          detailed placement  +21.5      0         +10.0      --      --      17,761  Timing-driven global placement
+   close-place-plain    detailed placement  +14.1      0         +10.0      --      --      18,287  Timing-driven global placement
+   flow-close (h)       detailed route      +5.4       0         +3.6       0       0       18,586  Closure build
+   synth-opt-hier       synthesis           --         --        --         --      --      14,728  Comparison with the RTL and memory mapping
+   eco-trial (i)        ECO reroute         --         --        --         --      2,368   --      Clock leaves on the clock layers
+   close-2 (j)          detailed route      -40.9      -0.74     -1.7       0       0       18,612  Clock leaves on the clock layers
+   swap-trial (i)       ECO swaps           +0.1       0         -1.7       --      --      18,612  Clock leaves on the clock layers
+   drt-base (i)         ECO reroute         --         --        --         --      --      --      Clock leaves on the clock layers
+   drt-retry (i)        ECO reroute         --         --        --         --      2,279   --      Clock leaves on the clock layers
+   drt-ndr (i)          ECO reroute         --         --        --         --      0       --      Clock leaves on the clock layers
+   close-3 (j)          ECO swaps           +7.4       0         +0.3       0       0       18,612  Clock leaves on the clock layers
+   close-4 (k)          ECO swaps           +4.1       --        +5.2       --      --      18,851  Clock leaves on the clock layers
+   clean-a (l)          global placement    --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-a                floorplan           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-a2               floorplan           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   synth-fsm            floorplan           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   synth-opt-hier-fsm   floorplan           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-x                stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-c                floorplan           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-cs               stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   release-1.0 (m)      ECO swaps           +4.8       0         +2.4       0       0       18,831  Release 1.0
+   record-1.0           sign-off            +4.8       0         +2.4       --      0       18,831  Release 1.0
+   release-check-1.0    sign-off            +4.8       0         +2.4       --      0       18,831  Release 1.0
+   eco-slew-probe       ECO probe           --         --        --         --      --      --      ECO repair round on the release database
+   eco-1 (n)            ECO reroute         +12.0      0         +2.4       --      0       18,832  ECO repair round on the release database
+   eco-2 (n)            ECO reroute         +12.4      0         +2.4       --      0       18,834  ECO repair round on the release database
+   record-1.1           sign-off            +12.4      0         +2.4       --      0       18,834  ECO repair round on the release database
+   release-check-1.1    sign-off            +12.4      0         +2.4       --      0       18,834  ECO repair round on the release database
+   rtl-placed           placement           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-stitched         stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-unlink           stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   rtl-dead             stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   dead-grt             global route        -5.2       -0.02     +9.1       0       --      18,359  Comparison with the RTL and memory mapping
+   ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
 run (a) was stopped during hold repair, run (b) is timed after the clock
@@ -118,6 +130,21 @@ and hold columns are the whole sign-off run's (setup at SS, hold at FF,
 both modes), its area is the sign-off's cell area, and ``record-1.0`` and
 ``release-check-1.0`` are the recording and release sign-off runs on its
 final database.
+Runs (n) take ``release-1.0``'s build folder through detailed routing and
+run ``make signoff`` again from the ECO stage on, with the scripts of
+295e5e5 (``eco-1``) and 55f3891 (``eco-2``); their timing columns are
+their whole sign-off runs', and their area is the sign-off's cell area.
+``record-1.1`` and ``release-check-1.1`` are the recording and release
+sign-off runs on ``eco-2``'s final database with the pending list of
+694ba0c, and ``eco-slew-probe`` timed ``release-1.0``'s final database on
+the sign-off's SPEF and tried ``repair_design`` on it without writing.
+``rtl-placed``, ``rtl-stitched``, ``rtl-unlink`` and ``rtl-dead`` are the
+comparison with the RTL on ``release-1.0``'s placed database, on its
+stitched one, on the stitched one with the dead flops' scan links undone,
+and on its placed database stitched by the stage of fd25a5b;
+``dead-grt`` takes that placed database through stitching, the clock tree
+and global routing at 694ba0c, with the flow's own timing and area.
+The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
 The ``cts-leaf4*`` runs are trials of the clock stage on ``flow-full``'s
