@@ -80,16 +80,65 @@ threshold-voltage swaps found nothing left to swap.
    slew pins over, TT and FF      1              0              0
    nets rerouted                  0              50             69
    flavour swaps                  38             5              0
-   setup at SS, func (ps)         +4.8           +12.0          +12.4 (a)
-   hold at FF (ps)                +2.4           +2.4           +1.3 (a)
+   setup at SS, func (ps)         +4.8           +12.0          +12.4
+   hold at FF (ps)                +2.4           +2.4           +2.4
    ECO stage to GDS               9 min          29 min         28 min
    peak memory (GB)               2.8            42.9           43.3
    =============================  =============  =============  =============
 
-Slew and the release-1.0 and eco-1 slacks are the whole sign-off run's;
-(a) marks the flow's own figures after extraction.
+Slew and slacks are the whole sign-off runs'.
 Times run from the start of the ECO stage to the written GDS, peaks are
 the resident memory sampled every 30 s (the reroute's session).
 The sign-off's ``electrical`` check on ``eco-2`` passed every slew,
 capacitance and fanout item and failed only its ``pending/*`` item, which
 asks for the pending row to go, so the row was removed.
+
+Release 1.1
+-----------
+
+``eco-2``'s whole sign-off run, inside ``make signoff``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL cdeq_slice (not signed off): 27 passed; failed: electrical;
+   open: rtl; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup read +12.4 ps at SS in the mission mode and +85.3 ps in the shift
+mode, hold +2.4 ps at FF in both, the worst data slew 0.2731 ns at SS,
+clock slew 40.7 ps at TT, the static drop 2.69% on VDD and 1.93% on VSS,
+and the power at the workload 124.9 mW, all within the specification's
+limits.
+``rtl`` still finds 13 of 12,195 registers differing, since this run
+reused ``release-1.0``'s stitched database (run record "Comparison with
+the RTL and memory mapping").
+The own checks that followed passed on the same database: ``make vt-mix``
+(3.58% SLVT, 59.16% RVT of 138,688 logic cells), ``make clock-report``
+(``clk`` 259.4 to 330.9 ps at SS, 71.6 ps of skew; 55.2 ps at TT and
+47.3 ps at FF; ``hclk`` 230.2 ps and 11.6 ps at SS), ``make scan-shift``
+(8 of 8 chains) and ``make four-state-final`` (14 of 14 outputs).
+``make signoff`` took 1 h 21 min from the ECO stage on, beside other runs,
+and exited with an error for the sign-off verdict alone.
+
+``make views FLOW_THREADS=4``, ``make check-views``, ``make
+check-views-test`` and ``make leakage`` ran on ``eco-2``'s final
+database and passed; the integration notes take their clock, leakage and
+drop figures from this run.
+``record-1.1``, ``signoff run signoff/cdeq_slice.toml --record -j 6`` on
+the same database with the pending list of 694ba0c, which no longer holds
+the ``electrical`` row, wrote ``runs/signoff.csv`` and ended in
+
+.. code-block:: text
+
+   SIGNOFF OPEN cdeq_slice (not signed off): 27 passed; open: rtl; not
+   applicable: frozen, antenna, rebuilt, levels, faults, record
+
+``release-check-1.1``, ``signoff run signoff/cdeq_slice.toml --release
+-j 12`` on the same database with that record, ended in
+
+.. code-block:: text
+
+   SIGNOFF FAIL cdeq_slice (not signed off): 28 passed; failed: rtl; not
+   applicable: frozen, antenna, rebuilt, levels, faults
+
+with ``record`` passing and ``rtl`` failing, since the release bars fail
+every open item.
