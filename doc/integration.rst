@@ -204,6 +204,11 @@ chain of the final netlist and checks it at the outputs.
    7      hclk      486  ``scan_in[7]``   ``scan_out[7]``
    =====  =====  ======  ===============  =================
 
+The stitch stage now removes the flip-flops that feed nothing before it
+builds the chains, so a build from the current flow has 1,653 or 1,654
+flops on each ``clk`` chain (214 fewer in all) and 486 on the ``hclk``
+chain (partial run ``rtl-dead``).
+
 Routing over and around the slice
 =================================
 
