@@ -309,6 +309,12 @@ repairs) and +9.1 ps of hold at FF, with 131,495 cells.
 On its global-routed database the sign-off's ``rtl`` check proved
 12,536 of 12,538 registers, with the same two on random runs, and
 ``structure`` and ``equiv`` passed.
-Detailed routing, the ECO stage and the whole sign-off have not run with
-the new stage, so the release database still holds the 13 points, and the
-pending row stays until a whole build shows the check passing.
+``dead-route`` continued it with ``make route FLOW_THREADS=12``: detailed
+routing converged in seven passes (24,928, 3,091, 1,663, 51, 2, 2 and 0
+violations) in 92 minutes, against seven passes from 26,469 in
+``release-1.0``, and the flow's own timing read -4.2 ps of setup at SS and
++0.4 ps of hold at FF before the ECO stage (``release-1.0``: -2.6 ps and
++1.3 ps).
+The ECO stage and the whole sign-off have not run with the new stage, so
+the release database still holds the 13 points, and the pending row stays
+until a whole build shows the check passing.

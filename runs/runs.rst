@@ -72,6 +72,7 @@ Areas are standard cells without the macros.
    rtl-unlink           stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
    rtl-dead             stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
    dead-grt             global route        -5.2       -0.02     +9.1       0       --      18,359  Comparison with the RTL and memory mapping
+   dead-route           detailed route      -4.2       -0.02     +0.4       0       0       18,359  Comparison with the RTL and memory mapping
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -143,7 +144,8 @@ comparison with the RTL on ``release-1.0``'s placed database, on its
 stitched one, on the stitched one with the dead flops' scan links undone,
 and on its placed database stitched by the stage of fd25a5b;
 ``dead-grt`` takes that placed database through stitching, the clock tree
-and global routing at 694ba0c, with the flow's own timing and area.
+and global routing at 694ba0c, with the flow's own timing and area, and
+``dead-route`` goes on from it through detailed routing.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
