@@ -315,6 +315,45 @@ violations) in 92 minutes, against seven passes from 26,469 in
 ``release-1.0``, and the flow's own timing read -4.2 ps of setup at SS and
 +0.4 ps of hold at FF before the ECO stage (``release-1.0``: -2.6 ps and
 +1.3 ps).
-The ECO stage and the whole sign-off have not run with the new stage, so
-the release database still holds the 13 points, and the pending row stays
-until a whole build shows the check passing.
+The ECO stage and the whole sign-off had not run with the new stage
+then, so release 1.1's database still holds the 13 points.
+
+``dead-eco`` took ``dead-route``'s routed database on with ``make signoff
+FLOW_THREADS=12`` at 694ba0c (the ECO stage's scripts are those of
+55f3891): the ECO stage, the final database and GDS, the whole sign-off
+and the own checks, in 82 minutes with a peak of 43.0 GB.
+Its repair round found 12 nets within the slew margin (9 buffers on 8
+nets, 4 cells resized), one span buffer, and 19 setup endpoints (31
+cells resized, 26 of them one flavour faster); the reroute of 37 nets
+stopped once on DRT-1231 at ``u_bank_xbar``'s
+``g_capture[7].captured[26]`` scan enable, and its second attempt
+converged in four passes (561, 34, 11, 0) in 17 minutes.
+The whole sign-off run ended in
+
+.. code-block:: text
+
+   SIGNOFF FAIL cdeq_slice (not signed off): 27 passed; failed: rtl,
+   record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rtl`` proved 12,536 of 12,538 registers' next states, every output,
+clock, reset and macro input, found no difference in 64 random runs of
+20,000 cycles (the two registers left to them are
+``u_ahb_if.hrdata[30:31]``), and failed only its ``pending/*`` item, which
+asks for the row to go; ``record`` failed only on
+``excepted_endpoints`` (5,908 against 6,332 recorded from ``eco-2``),
+which the removed flops lower.
+Setup at SS read +7.8 ps (func) and +98.5 ps (shift), hold at FF +2.4 ps
+in both modes, the worst data slew 0.287 ns at FF, clock slew at TT
+41.5 ps, the static drop 2.72% on VDD and 1.93% on VSS.
+The own checks passed on its final database: ``make vt-mix`` (3.32% SLVT
+and 59.05% RVT of 137,083 logic cells), ``make clock-report`` (``clk``
+333.0 ps with 72.3 ps of skew at SS, ``hclk`` 230.0 ps and 12.3 ps),
+``make scan-shift`` (8 of 8 chains, 1,653 or 1,654 flops on ``clk``'s
+and 486 on ``hclk``'s) and ``make four-state-final`` (14 of 14 outputs).
+The pending row went in the next commit, and ``record-dead``
+(``signoff run --only constrained,exceptions --record -j 4``, with no
+pending row) renewed the four figures of those checks in
+``runs/signoff.csv`` from ``dead-eco``'s final database:
+``timed_endpoints`` 51,512, ``exceptions`` 16, ``excepted_endpoints``
+5,908 and ``max_delays_ns`` 0.889; the other figures are still
+``record-1.1``'s.

@@ -73,6 +73,8 @@ Areas are standard cells without the macros.
    rtl-dead             stitching           --         --        --         --      --      --      Comparison with the RTL and memory mapping
    dead-grt             global route        -5.2       -0.02     +9.1       0       --      18,359  Comparison with the RTL and memory mapping
    dead-route           detailed route      -4.2       -0.02     +0.4       0       0       18,359  Comparison with the RTL and memory mapping
+   dead-eco             ECO reroute         +7.8       0         +2.4       --      0       18,604  Comparison with the RTL and memory mapping
+   record-dead          sign-off (part)     --         --        --         --      --      --      Comparison with the RTL and memory mapping
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -145,7 +147,11 @@ stitched one, on the stitched one with the dead flops' scan links undone,
 and on its placed database stitched by the stage of fd25a5b;
 ``dead-grt`` takes that placed database through stitching, the clock tree
 and global routing at 694ba0c, with the flow's own timing and area, and
-``dead-route`` goes on from it through detailed routing.
+``dead-route`` goes on from it through detailed routing;
+``dead-eco`` goes on from ``dead-route`` with ``make signoff`` from the
+ECO stage on, and its timing columns and area are its whole sign-off
+run's; ``record-dead`` renewed the record's endpoint and exception
+figures from its final database.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
