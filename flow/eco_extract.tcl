@@ -32,5 +32,13 @@ if {[file exists $out/eco_swaps.txt]} {
   close $report
 }
 puts $summary "vt_swaps $swaps"
+# the second round, on this extraction, when the stage has run it
+set trims 0
+if {[file exists $out/eco_trims.txt]} {
+  set report [open $out/eco_trims.txt]
+  set trims [llength [split [string trim [read $report]] \n]]
+  close $report
+}
+puts $summary "vt_trim_swaps $trims"
 write_summary $summary
 close $summary

@@ -1,6 +1,11 @@
 source flow/common.tcl
 
 # threshold-voltage swaps on the routed database
+# The ECO stage runs this twice: on the repaired database with the routed
+# extraction ahead of its reroute, and then on the rerouted database with
+# its own extraction (FLOW_SWAP_SPEF), since the reroute's new wires can
+# take a path that the repair had closed back under zero (release-1.2:
+# -1.2 ps at SS on one endpoint).
 # the flavours of a cell share its footprint, pins and metal, and differ only
 # in their implant layers, so a swap needs no new placement or routing; the
 # drivers of slow nets and the cells of failing setup paths at SS take a
@@ -13,12 +18,23 @@ source flow/corners.tcl
 set ::clock_tree_built 1
 source flow/modes.tcl
 read_func_constraints
-read_spef $out/routed.spef
+if {[info exists ::env(FLOW_SWAP_SPEF)]} {
+  set swap_spef $::env(FLOW_SWAP_SPEF)
+} else {
+  set swap_spef routed.spef
+}
+if {[info exists ::env(FLOW_SWAP_REPORT)]} {
+  set swap_report $::env(FLOW_SWAP_REPORT)
+} else {
+  set swap_report eco_swaps.txt
+}
+read_spef $out/$swap_spef
 
 set vt_order {R L SL}
 set swap_slew_limit_ps 310
 set swap_setup_margin_ps 3
 set swaps {}
+set swapped [dict create]
 
 proc swap_twin {inst step} {
   global vt_order
@@ -48,7 +64,7 @@ proc swappable {inst} {
 
 # inst is the timer's instance; the swap goes through the timer
 proc swap_cell {inst step reason} {
-  global swaps
+  global swaps swapped
   set db_inst [sta::sta_to_db_inst $inst]
   if {$db_inst eq "NULL"} {
     return 0
@@ -62,6 +78,7 @@ proc swap_cell {inst step reason} {
     error "vt swap: [get_full_name $inst] could not take [$twin getName]"
   }
   lappend swaps [list [get_full_name $inst] $old [$twin getName] $reason]
+  dict set swapped [get_full_name $inst] $inst
   return 1
 }
 
@@ -127,14 +144,42 @@ proc swap_setup {} {
   return $count
 }
 
+# a faster cell also shortens the hold paths through it: a cell swapped
+# here that lies on a hold path under zero at FF, in either mode, takes its
+# old flavour back
+proc hold_guard {} {
+  global swapped
+  set count 0
+  foreach mode {func shift} {
+    read_${mode}_constraints
+    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 \
+                 -endpoint_path_count 1 -slack_max 0]
+    set insts {}
+    foreach path_end $paths {
+      lappend insts {*}[path_insts $path_end]
+    }
+    foreach inst $insts {
+      set name [get_full_name $inst]
+      if {[dict exists $swapped $name]} {
+        dict unset swapped $name
+        incr count [swap_cell $inst -1 hold]
+        dict unset swapped $name
+      }
+    }
+  }
+  read_func_constraints
+  return $count
+}
+
 # swaps
 set slew_swaps [swap_slew]
 read_func_constraints
 set setup_swaps [swap_setup]
-puts "vt swap: $slew_swaps for slew, $setup_swaps for setup"
+set hold_undone [hold_guard]
+puts "vt swap: $slew_swaps for slew, $setup_swaps for setup, $hold_undone taken back for hold"
 
 write_db $out/$::env(FLOW_SWAP_OUT)
-set report [open $out/eco_swaps.txt a]
+set report [open $out/$swap_report a]
 foreach swap $swaps {
   puts $report [join $swap " "]
 }

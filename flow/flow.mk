@@ -84,11 +84,13 @@ $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grt.odb flow/route.tcl $(FLOW_TIMED)
 	$(call FLOW_RUN,route)
 
 # repair with timing, flavour swaps, detailed route without timing, then
-# extraction; FLOW_ECO_SWAP=0 leaves the swaps out
+# extraction; FLOW_ECO_SWAP=0 leaves the swaps out. A second round of swaps
+# (trim) then takes the rerouted database's own extraction, and where it
+# swaps a cell, the database is extracted and timed again.
 $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl flow/eco_route.tcl flow/eco_extract.tcl \
 		flow/clock_balance.tcl flow/eco_swap.tcl flow/modes.tcl flow/route_layers.tcl $(FLOW_TIMED)
 	$(call FLOW_RUN,eco)
-	rm -f $(FLOW_OUT)/eco_swaps.txt
+	rm -f $(FLOW_OUT)/eco_swaps.txt $(FLOW_OUT)/eco_trims.txt
 	if [ "$${FLOW_ECO_SWAP:-1}" = 0 ]; then \
 	  cp $(FLOW_OUT)/eco_repaired.odb $(FLOW_OUT)/eco_swapped.odb; \
 	else \
@@ -97,6 +99,11 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl flow/eco_route.tcl flow
 	fi
 	$(call FLOW_RUN,eco_route)
 	$(call FLOW_RUN,eco_extract)
+	if [ "$${FLOW_ECO_SWAP:-1}" != 0 ]; then \
+	  FLOW_SWAP_IN=eco.odb FLOW_SWAP_OUT=eco.odb FLOW_SWAP_SPEF=eco.spef FLOW_SWAP_REPORT=eco_trims.txt \
+	    $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/eco_trim.log flow/eco_swap.tcl && \
+	  if [ -s $(FLOW_OUT)/eco_trims.txt ]; then $(call FLOW_RUN,eco_extract); fi; \
+	fi
 
 $(FLOW_OUT)/final/cdeq_slice.odb: $(FLOW_OUT)/eco.odb flow/final.tcl flow/common.tcl flow/cells.tcl flow/picture.py
 	$(call FLOW_RUN,final)
