@@ -455,6 +455,23 @@ Clock cells keep their flavour.
 ``eco_swaps.txt`` lists every swap, and ``FLOW_ECO_SWAP=0`` leaves the
 swaps out.
 
+The reroute's new wires can take a path that the repair had closed back
+under zero: in ``release-1.2`` one endpoint went from +6.8 ps in the
+repair's own estimate to -1.2 ps at SS on the rerouted database's
+extraction.
+The stage therefore runs ``flow/eco_swap.tcl`` a second time (trim) on
+the rerouted database with its own extraction (``FLOW_SWAP_SPEF``), with
+the same rules; a cell that it swapped and that then lies on a hold path
+under zero at FF, in the mission or the shift mode, takes its old flavour
+back.
+Where the trim swaps a cell, ``flow/eco_extract.tcl`` extracts and times
+the database again; ``eco_trims.txt`` lists the trim's swaps and
+``eco.txt`` counts them as ``vt_trim_swaps``.
+On ``release-1.2``'s rerouted database the trim swapped 27 cells, took
+none back, and the flow then read +5.7 ps of setup at SS with hold
+unchanged at +0.6 ps at FF (a probe outside the flow's build folder, with
+the scripts of 799e548).
+
 Before a reroute the route script takes the non-default rule off the
 clock nets, because the router held their wires, read back from the
 database, to its double spacing against the supply rails and left
@@ -687,13 +704,15 @@ the clock tree.
 Results
 -------
 
-The figures are those of ``release-1.0``, ``make signoff`` from a clean
-checkout of d9fbe95 on twelve threads; its run record ("Release 1.0")
-gives the time and peak memory of each stage.
+The figures are those of ``release-1.2``, ``make signoff`` from a clean
+checkout of 3724f27 on twelve threads, and of ``release-1.2-eco``, which
+took its routed database through the ECO stage of 799e548 (the second
+round of swaps); the run record "Release 1.2" gives the time and peak
+memory of each stage.
 Slacks are the flow's own, at SS for setup and FF for hold in the mission
 mode, with 5% OCV and the specification's clock uncertainty.
 
-.. table:: Flow figures of release-1.0
+.. table:: Flow figures of release-1.2 and release-1.2-eco
 
    ==============================  ==================================
    figure                          value
@@ -703,20 +722,21 @@ mode, with 5% OCV and the specification's clock uncertainty.
    core                            258.768 x 162.000 um
    die                             260.928 x 164.160 um
    placement: WNS, hold            +20.1 ps, +10.0 ps
-   clock tree: WNS, hold           +20.7 ps, +10.0 ps
-   global route: WNS, hold         -0.4 ps, +9.4 ps, no overflow
-   detailed route: WNS, hold       -2.6 ps, +1.3 ps, no violation
-   after the ECO swaps             +4.8 ps, +1.3 ps (shift +1.3 ps)
-   cells after routing             133,077 (fill, taps, caps aside)
-   cell area after routing         18,586.5 um2
-   RVT, LVT, SLVT                  57.5%, 38.8%, 3.7%
-   wire                            922,701 um, 1,355,208 vias
+   clock tree: WNS, hold           +19.9 ps, +10.0 ps
+   global route: WNS, hold         -24.9 ps, +5.1 ps, no overflow
+   detailed route: WNS, hold       -26.4 ps, +0.6 ps, no violation
+   ECO stage of 3724f27            -1.2 ps, +0.6 ps (shift +0.6 ps)
+   ECO stage of 799e548            +5.7 ps, +0.6 ps (27 trim swaps)
+   cells after routing             131,451 (fill, taps, caps aside)
+   cell area after routing         18,357.1 um2
+   RVT, LVT, SLVT                  57.3%, 39.2%, 3.5%
+   wire                            910,757 um, 1,331,914 vias
    ==============================  ==================================
 
 The wire length and via count are the sign-off's reading of the final
 database; the rest is from the flow's stage summaries.
-``eco-2`` ran the ECO stage again on ``release-1.0``'s routed database
-with the repair round: 31 buffers and 9 resized cells for slew, 22 cells
-one flavour faster for setup, 69 nets rerouted, and then +12.4 ps of
-setup and +1.3 ps of hold in the flow's own timing, 133,108 cells and
-18,589.9 um2 (run record "ECO repair round on the release database").
+The sign-off read +5.7 ps of setup at SS and +2.6 ps of hold at FF on
+``release-1.2-eco``'s final database, and 18,601.1 um2 of cells in its
+own count (137,029 cells); the two counts were not reconciled.
+``release-1.0``'s figures, the build of d9fbe95 without the ECO repair
+round and the dead-flop removal, are in the run record "Release 1.0".

@@ -21,20 +21,21 @@ In the shift mode both clocks run at 100 MHz from their own ports.
 
 The insertion delays below are from the port to every flip-flop and
 macro clock pin of the routed slice, extracted with OpenRCX (``make
-clock-report`` on the final database of run ``eco-2``, release 1.1).
+clock-report`` on the final database of run ``release-1.2-eco``, release
+1.2).
 The top balances its spine to them.
 
-.. table:: Clock arrivals at the slice's sinks (ps, eco-2)
+.. table:: Clock arrivals at the slice's sinks (ps, release-1.2-eco)
 
    ======  ======  ========  ======  ======
    clock   corner  earliest  latest  skew
    ======  ======  ========  ======  ======
-   clk     SS      259.4     330.9   71.6
-   clk     TT      200.2     255.4   55.2
-   clk     FF      167.9     215.2   47.3
-   hclk    SS      218.6     230.2   11.6
-   hclk    TT      164.2     175.4   11.1
-   hclk    FF      135.7     146.9   11.2
+   clk     SS      259.2     331.0   71.8
+   clk     TT      199.8     255.6   55.8
+   clk     FF      167.4     215.2   47.8
+   hclk    SS      217.1     229.7   12.6
+   hclk    TT      163.4     175.1   11.6
+   hclk    FF      135.3     146.8   11.4
    ======  ======  ========  ======  ======
 
 The top may stop ``clk`` of an idle slice.
@@ -189,25 +190,24 @@ The flops' scan output is the inverting ``QN`` of ``SDFHx*``, so a chain
 inverts at every flop; ``make scan-shift`` shifts a pattern through every
 chain of the final netlist and checks it at the outputs.
 
-.. table:: Scan chains (stitched database of ``release-1.0``, which ``eco-2`` reused)
+.. table:: Scan chains (stitched database of ``release-1.2``, which ``release-1.2-eco`` reused)
 
    =====  =====  ======  ===============  =================
    chain  clock  length  input            output
    =====  =====  ======  ===============  =================
-   0      clk     1,684  ``scan_in[0]``   ``scan_out[0]``
-   1      clk     1,684  ``scan_in[1]``   ``scan_out[1]``
-   2      clk     1,685  ``scan_in[2]``   ``scan_out[2]``
-   3      clk     1,684  ``scan_in[3]``   ``scan_out[3]``
-   4      clk     1,685  ``scan_in[4]``   ``scan_out[4]``
-   5      clk     1,684  ``scan_in[5]``   ``scan_out[5]``
-   6      clk     1,685  ``scan_in[6]``   ``scan_out[6]``
+   0      clk     1,653  ``scan_in[0]``   ``scan_out[0]``
+   1      clk     1,654  ``scan_in[1]``   ``scan_out[1]``
+   2      clk     1,654  ``scan_in[2]``   ``scan_out[2]``
+   3      clk     1,654  ``scan_in[3]``   ``scan_out[3]``
+   4      clk     1,654  ``scan_in[4]``   ``scan_out[4]``
+   5      clk     1,654  ``scan_in[5]``   ``scan_out[5]``
+   6      clk     1,654  ``scan_in[6]``   ``scan_out[6]``
    7      hclk      486  ``scan_in[7]``   ``scan_out[7]``
    =====  =====  ======  ===============  =================
 
-The stitch stage now removes the flip-flops that feed nothing before it
-builds the chains, so a build from the current flow has 1,653 or 1,654
-flops on each ``clk`` chain (214 fewer in all) and 486 on the ``hclk``
-chain (partial run ``rtl-dead``).
+The stitch stage removes the flip-flops that feed nothing (214 in
+``release-1.2``, with 1,389 cells of logic that fed only them) before it
+builds the chains.
 
 Routing over and around the slice
 =================================
@@ -232,20 +232,20 @@ Each rail of the slice is fed at its M9 straps, which are its supply pins,
 at points 50 um apart along every strap of that rail.
 The slice's static drop is held to 3% per rail with that feed; the top's
 own drop adds to it.
-With that feed the sign-off's static analysis read 2.69% on VDD and
-1.93% on VSS (run ``eco-2``), with the power of the sustained
-workload at TT, 124.9 mW, in which the banks and stores count 1.5 mW and
+With that feed the sign-off's static analysis read 2.71% on VDD and
+1.93% on VSS (run ``release-1.2-eco``), with the power of the sustained
+workload at TT, 124.4 mW, in which the banks and stores count 1.5 mW and
 2.5 mW each, since their views carry no power.
 
-.. table:: Threshold-voltage mix and leakage (make leakage, eco-2)
+.. table:: Threshold-voltage mix and leakage (make leakage, release-1.2-eco)
 
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
    flavour  cells     cells    area (um2)  area     leakage SS   leakage TT   leakage FF
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
-   RVT      82,053    59.2%    10,982.7    58.3%    85.8 uW      6.2 uW       5.7 uW
-   LVT      51,676    37.3%    6,925.8     36.8%    477.8 uW     49.0 uW      26.5 uW
-   SLVT     4,959     3.6%     925.4       4.9%     640.9 uW     105.5 uW     67.9 uW
-   all      138,688   100%     18,833.9    100%     1,204.5 uW   160.7 uW     100.1 uW
+   RVT      80,894    59.0%    10,812.2    58.1%    84.6 uW      6.1 uW       5.6 uW
+   LVT      51,581    37.6%    6,917.6     37.2%    477.5 uW     49.0 uW      26.5 uW
+   SLVT     4,554     3.3%     871.2       4.7%     616.5 uW     101.6 uW     65.4 uW
+   all      137,029   100%     18,601.1    100%     1,178.5 uW   156.6 uW     97.5 uW
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
 
 The table counts the cells with a Liberty view (fill, decap and taps

@@ -117,3 +117,150 @@ check fail on a LEF without ``hready``).
 
 ``record`` passed 16 of 16 items; ``rtl`` and ``electrical`` fail because
 the release bars fail every open item.
+
+Release 1.2
+===========
+
+``release-1.2`` is ``make signoff`` from a clean checkout of 3724f27 with
+an empty build folder, on twelve threads (``FLOW_THREADS=12``), on this
+machine (15 cores, 47 GB).
+3724f27 carries the stitch stage's removal of dead flip-flops (fd25a5b)
+and the ECO stage's repair round (55f3891), which release 1.1 did not
+have from a clean build.
+A continuous-integration run on a fresh clone ran beside it for its first
+15 minutes.
+
+.. table:: Stages of release-1.2
+
+   ==============================  ========  ==========  =========  =========  ========
+   stage                           time      peak (GB)   WNS (ps)   hold (ps)  cells
+   ==============================  ========  ==========  =========  =========  ========
+   synthesis                       5 min     --          --         --         130,522
+   floorplan, grid, scan flops     6 min     --          --         --         --
+   placement and repair            62 min    6.0         +20.1      +10.0      128,589
+   scan stitching                  2 min     2.4         --         --         --
+   clock tree and repair           6 min     2.6         +19.9      +10.0      130,867
+   global route and repair         12 min    4.4         -24.9      +5.1       131,438
+   detailed route, fill, RC        68 min    45.5        -26.4      +0.6       131,438
+   ECO: repair, reroute, RC        27 min    41.2        -1.2       +0.6       131,451
+   final database, GDS             1 min     --          --         --         --
+   whole sign-off run              32 min    26.4        --         --         --
+   ==============================  ========  ==========  =========  =========  ========
+
+Times are from the files' time stamps.
+Peaks are the machine's used memory, which a sampler read every 30 s, so
+the first three stages include the continuous-integration run; the
+detailed router's figure is its own high-water mark from its log (the
+machine read 46.1 GB then).
+Slacks are the flow's own: setup at SS and hold at FF in the mission mode,
+with global-route parasitics up to global routing and OpenRCX after.
+Cell counts leave out fill, taps and end caps; the synthesis count is the
+synthesis statistics' own, which counts the macros.
+Synthesis gave the same cells and area, unit by unit, as ``release-1.0``'s.
+The stitch stage removed 214 flip-flops that feed nothing and 1,389 cells
+that fed only them, and built seven ``clk`` chains of 1,653 or 1,654 flops
+and one ``hclk`` chain of 486.
+Global routing ended with no overflow; its repair left -24.9 ps at SS.
+``release-1.2-cut``, ``make signoff FLOW_THREADS=12`` from a clean
+checkout of 3f16abd (the same flow inputs), had the same synthesis and
+placed database (same checksum as ``release-1.0``'s) and the same
+stitching and clock-stage summaries, but -3.1 ps after global routing,
++0.7 ps after detailed routing (five passes) and +3.5 ps after its ECO
+stage; the machine was shut down during its whole sign-off run, and its
+build folder was lost with it.
+The global-route repair therefore does not repeat from run to run on
+twelve threads; the cause of the spread was not found.
+Detailed routing converged in seven passes (25,504, 3,017, 1,648, 35, 1, 1
+and 0 violations).
+The ECO stage's repair round found one pin over the slew margin and
+mended it, placed four span buffers, repaired setup with 48 resized cells
+(42 of them a faster flavour) to +6.8 ps in its own estimate, and
+rerouted 44 nets in one attempt (517, 18, 8 and 0 violations); its swaps
+found nothing under their margin on the routed parasitics.
+On the rerouted database's own extraction one endpoint was at -1.2 ps.
+
+The whole sign-off run inside ``make signoff`` ended in
+
+.. code-block:: text
+
+   SIGNOFF FAIL cdeq_slice (not signed off): 28 passed; failed: slack; not
+   applicable: frozen, antenna, rebuilt, levels, faults
+
+``slack`` failed on that one endpoint, ``butterfly_from_mult`` to
+``u_butterfly/tree_part[1].rotate_first_rows[198]`` at -1.2 ps (setup,
+mission mode, SS), and passed its other 41 items (hold at FF +2.6 ps in
+both modes, shift setup +90.9 ps).
+Every other check passed, ``rtl`` among them (the comparison with the RTL,
+with the dead flip-flops removed) and ``record`` (16 of 16 against
+``runs/signoff.csv``), with 3.31% SLVT and 59.04% RVT of 137,029 logic
+cells.
+The own checks that ``make signoff`` runs next were stopped in ``make
+clock-report`` once the cause was known, so that the fixed ECO stage
+could run.
+
+release-1.2-eco: the second round of swaps
+------------------------------------------
+
+The failing path ran through 20 cells, most of them LVT or RVT, and the
+ECO stage's swaps had looked only at the routed parasitics ahead of the
+reroute, where the path had met its margin.
+799e548 runs the swaps a second time on the rerouted database's own
+extraction, with hold at FF in both modes guarded (the flow document,
+"ECO and finishing").
+The probe ``trim-probe`` ran that round on ``release-1.2``'s ECO database
+outside its build folder: 27 cells one flavour faster on the two paths
+under 3 ps, none taken back for hold, and +5.7 ps of setup at SS in the
+flow's own timing after a new extraction.
+``release-1.2-eco`` then checked out 799e548 in ``release-1.2``'s build
+folder and ran ``make signoff FLOW_THREADS=12``, which redid the ECO stage
+(its scripts changed) and everything after it: the repair round and the
+reroute gave the same summary as in ``release-1.2``, the second round
+swapped the same 27 cells, and the flow read +5.7 ps of setup and +0.6 ps
+of hold (shift +0.6 ps) with 131,451 cells.
+The ECO stage took 28 minutes, the final database and GDS 4, and the
+whole sign-off run 32.
+
+.. code-block:: text
+
+   SIGNOFF PASS cdeq_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+.. table:: Main items of the whole run of release-1.2-eco
+
+   =====================  =============================================
+   item                   release-1.2-eco
+   =====================  =============================================
+   setup at SS            +5.7 ps (func), +90.9 ps (shift)
+   hold at FF             +2.6 ps, both modes
+   clock slew at TT       42.2 ps, no pin over 60 ps
+   data slew              worst 0.268 ns at SS, 0.255 ns at TT, 0.259 ns
+                          at FF, none over 0.32 ns
+   capacitance, ports     no pin over; every port buffered
+   DRC, LVS, routing      pass (0 router violations, 0 shorts, 0 opens)
+   static drop            2.71% VDD, 1.93% VSS
+   power, workload        124.4 mW at TT
+   rtl                    12,536 of 12,538 registers proved, 0
+                          differences in 64 random runs; passes
+   record                 16 of 16 against ``runs/signoff.csv``
+   =====================  =============================================
+
+The own checks on the same final database: ``make vt-mix`` (3.32% SLVT
+and 59.03% RVT of 137,029 logic cells), ``make clock-report`` (``clk``
+259.2 to 331.0 ps at SS, 71.8 ps of skew; 55.8 ps at TT and 47.8 ps at
+FF; ``hclk`` 229.7 ps and 12.6 ps at SS), ``make scan-shift`` (8 of 8 chains: seven ``clk`` chains of 1,653 or 1,654 flops and one ``hclk`` chain of 486, no mismatch)
+and ``make four-state-final`` (14 of 14 outputs known after reset).
+``make views FLOW_THREADS=4``, ``make check-views`` and ``make
+check-views-test`` ran on the same database and passed (the test sees the
+check fail on a LEF without ``hready``), and ``make leakage`` gave the
+leakage table of the integration notes.
+
+The release run ``release-check-1.2`` (``signoff run
+signoff/cdeq_slice.toml --release -j 10 --out`` a folder of its own, at
+799e548, 36 minutes, beside the own checks) on the same database ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS cdeq_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+under the release bars, ``record`` included.

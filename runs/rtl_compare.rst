@@ -357,3 +357,9 @@ pending row) renewed the four figures of those checks in
 ``timed_endpoints`` 51,512, ``exceptions`` 16, ``excepted_endpoints``
 5,908 and ``max_delays_ns`` 0.889; the other figures are still
 ``record-1.1``'s.
+
+The clean build ``release-1.2`` (3724f27) carried the stitch stage from
+the start, and ``rtl`` passed on its final database and on that of
+``release-1.2-eco`` (12,536 of 12,538 registers proved, no difference in
+64 random runs, no pending row); the run record "Release 1.2" gives the
+rest of those runs.

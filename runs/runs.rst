@@ -75,6 +75,11 @@ Areas are standard cells without the macros.
    dead-route           detailed route      -4.2       -0.02     +0.4       0       0       18,359  Comparison with the RTL and memory mapping
    dead-eco             ECO reroute         +7.8       0         +2.4       --      0       18,604  Comparison with the RTL and memory mapping
    record-dead          sign-off (part)     --         --        --         --      --      --      Comparison with the RTL and memory mapping
+   release-1.2-cut      ECO reroute         +3.5       0         +5.0       0       0       18,386  Release 1.2
+   release-1.2 (o)      ECO reroute         -1.2       -0.00     +2.6       0       0       18,601  Release 1.2
+   trim-probe           ECO probe           +5.7       0         +0.6       --      --      18,357  Release 1.2
+   release-1.2-eco (o)  ECO swaps           +5.7       0         +2.6       --      0       18,601  Release 1.2
+   release-check-1.2    sign-off            +5.7       0         +2.6       --      0       18,601  Release 1.2
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -152,6 +157,18 @@ and global routing at 694ba0c, with the flow's own timing and area, and
 ECO stage on, and its timing columns and area are its whole sign-off
 run's; ``record-dead`` renewed the record's endpoint and exception
 figures from its final database.
+Run (o) ``release-1.2`` is ``make signoff`` from a clean checkout of
+3724f27; its timing columns and area are its whole sign-off run's, and
+``release-1.2-eco`` takes its build folder through detailed routing and
+runs ``make signoff`` again from the ECO stage on with the scripts of
+799e548; ``release-check-1.2`` is the release sign-off run on its final
+database.
+``release-1.2-cut`` is the same build from a clean checkout of 3f16abd,
+cut off by the machine's shutdown during its whole sign-off run, with the
+flow's own timing and area after its ECO stage.
+``trim-probe`` ran the second round of swaps and the extraction on
+``release-1.2``'s ECO database outside its build folder, with the flow's
+own timing and area.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
