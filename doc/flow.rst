@@ -517,11 +517,15 @@ checks that every port has the same name, direction and width in each,
 that the LEF's pins stand where ``flow/pin_order.csv`` puts them, and that
 every data port has its setup and hold arcs, or its clock-to-output arc,
 to its clock at every corner.
+It also checks that every output's clock-to-output delay falls from the SS
+model to the TT model to the FF model, which a model written with several
+corners loaded breaks.
 The clocks, ``rst_n``, the test controls and the AHB-Lite inputs that the
 slice does not read are listed in the check with the reason they have no
 arc.
-``make check-views-test`` takes one pin out of a copy of the LEF and
-expects the check to fail on it.
+``make check-views-test`` takes one pin out of a copy of the LEF, and puts
+the SS model in place of the FF model in another copy, and expects the
+check to fail on each.
 
 Power sources
 -------------

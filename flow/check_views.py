@@ -265,6 +265,8 @@ def groups(group, kind):
 
 def read_liberty(path):
     library = parse_liberty(path)
+    if attributes(library).get("time_unit") != "1ps":
+        raise ViewError(f"{path}: time_unit {attributes(library).get('time_unit')}, expected 1ps")
     types = {}
     for bus_type in groups(library, "type"):
         values = attributes(bus_type)
@@ -277,6 +279,7 @@ def read_liberty(path):
     arcs = {}
     clocks = set()
     supplies = {}
+    delays = {}
     for pg_group in groups(cell, "pg_pin"):
         supplies[pg_group[2][0]] = attributes(pg_group).get("pg_type")
 
@@ -290,6 +293,17 @@ def read_liberty(path):
             for related in values["related_pin"].split():
                 for bit in bits:
                     arcs.setdefault(bit, set()).add((related, values.get("timing_type", "combinational")))
+            if values.get("timing_type") == "rising_edge":
+                first = []
+                for table in groups(timing, "cell_rise") + groups(timing, "cell_fall"):
+                    rows = [item for item in table[3] if item[0] == "complex" and item[1] == "values"]
+                    if len(rows) != 1 or not rows[0][2]:
+                        raise ViewError(f"{path}: a {table[1]} table of {bits[0]} has no values")
+                    first.append(float(rows[0][2][0].split(",")[0]))
+                if not first:
+                    raise ViewError(f"{path}: the rising_edge arc of {bits[0]} has no cell_rise or cell_fall table")
+                for bit in bits:
+                    delays[bit] = max(delays.get(bit, 0.0), *first)
 
     for pin_group in groups(cell, "pin"):
         name = pin_group[2][0]
@@ -316,7 +330,7 @@ def read_liberty(path):
             if split_bit(bit)[0] != name:
                 raise ViewError(f"{path}: pin {bit} inside bus {name}")
             add_arcs([bit], bit_group)
-    return ports, arcs, clocks, supplies
+    return ports, arcs, clocks, supplies, delays
 
 
 # netlist
@@ -394,7 +408,7 @@ def check(views, pin_order_path):
     print(f"read {paths['lef']}: {len(lef_pins)} pins, size {size[0]} x {size[1]} um")
     print(f"read {paths['netlist']}: {len(netlist)} ports")
     for corner in corners:
-        ports, arcs, _, _ = liberty[corner]
+        ports, arcs, _, _, _ = liberty[corner]
         print(f"read {paths[corner]}: {len(ports)} ports, {sum(len(found) for found in arcs.values())} arcs")
 
     # supply pins and obstructions
@@ -496,7 +510,7 @@ def check(views, pin_order_path):
 
     # timing arcs
     for corner in corners:
-        ports, arcs, clocks, _ = liberty[corner]
+        ports, arcs, clocks, _, _ = liberty[corner]
         for clock in ("clk", "hclk"):
             if clock not in clocks:
                 failures.append(f"{corner}: {clock} is not marked as a clock")
@@ -516,6 +530,33 @@ def check(views, pin_order_path):
                                     f" (has {sorted(found) if found else 'none'})")
             checked += 1
         print(f"arcs {corner}: {checked} data bits checked against clk and hclk")
+
+    # corner order of the clock-to-output delays: each view written with one
+    # corner loaded, so the fast view's delays lie below the typical's and
+    # those below the slow's; a view written with several corners loaded
+    # carries the slow delays into the fast view, which hides hold at the top
+    order_failures = []
+    compared = 0
+    for bit in sorted(liberty["SS"][4], key=bit_order):
+        found = [liberty[corner][4].get(bit) for corner in corners]
+        if None in found:
+            missing = [corner for corner, delay in zip(corners, found) if delay is None]
+            order_failures.append(f"{bit}: no clock-to-output delay at {', '.join(missing)}")
+            continue
+        slow, typical, fast = found
+        if not fast < typical < slow:
+            order_failures.append(f"{bit}: clock-to-output SS {slow:.1f}, TT {typical:.1f}, FF {fast:.1f} ps "
+                                  "are not in falling order")
+        compared += 1
+    if not compared and not order_failures:
+        order_failures.append("no clock-to-output delay in the SS view")
+    if order_failures:
+        failures.append(f"corner order: {len(order_failures)} output bits out of order")
+        failures += order_failures[:shown]
+        if len(order_failures) > shown:
+            failures.append(f"corner order: {len(order_failures) - shown} more output bits out of order")
+    else:
+        print(f"corner order: clock-to-output of {compared} output bits falls from SS to TT to FF")
     print("without arc: " + "; ".join(f"{port} ({reason})" for port, reason in without_arc.items()))
     return failures
 

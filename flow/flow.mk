@@ -130,7 +130,8 @@ views: $(FLOW_OUT)/final/cdeq_slice.gds
 check-views:
 	$(PYTHON_EXE) flow/check_views.py $(FLOW_OUT)/views flow/pin_order.csv
 
-# the checker must fail on a view with one pin taken out
+# the checker must fail on a view with one pin taken out, and on a fast
+# model that carries the slow delays
 check-views-test:
 	BUILD_DIR=$(FLOW_OUT)/check_views_test tests/check_views/run.sh $(FLOW_OUT)/views
 

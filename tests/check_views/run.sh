@@ -10,11 +10,17 @@ python=${PYTHON_EXE:-python3}
 pin=hready
 
 rm -rf "$build"
-mkdir -p "$build/intact" "$build/broken"
+mkdir -p "$build/intact" "$build/broken" "$build/slowfast"
 for view in cdeq_slice.lef cdeq_slice.v cdeq_slice_SS.lib cdeq_slice_TT.lib cdeq_slice_FF.lib; do
   ln -s "$views/$view" "$build/intact/$view"
   ln -s "$views/$view" "$build/broken/$view"
+  ln -s "$views/$view" "$build/slowfast/$view"
 done
+
+# the slowfast copy's fast view carries the slow delays, as a view written
+# with several corners loaded does
+rm "$build/slowfast/cdeq_slice_FF.lib"
+ln -s "$views/cdeq_slice_SS.lib" "$build/slowfast/cdeq_slice_FF.lib"
 
 # the broken copy's lef loses one pin
 rm "$build/broken/cdeq_slice.lef"
@@ -31,20 +37,31 @@ $python flow/check_views.py "$build/intact" "$pin_order" > "$build/intact.log"
 intact=$?
 $python flow/check_views.py "$build/broken" "$pin_order" > "$build/broken.log"
 broken=$?
+$python flow/check_views.py "$build/slowfast" "$pin_order" > "$build/slowfast.log"
+slowfast=$?
 set -e
 cat "$build/broken.log"
 
-expected="FAIL: $pin: missing from the lef view"
 if [ "$intact" -gt 1 ]; then
   echo "FAIL: the check did not run on the intact copy (exit $intact), see $build/intact.log"
   exit 1
 fi
-if grep -qxF "$expected" "$build/intact.log"; then
-  echo "FAIL: the intact copy already misses $pin"
-  exit 1
-fi
-if [ "$broken" -ne 1 ] || ! grep -qxF "$expected" "$build/broken.log"; then
-  echo "FAIL: the check passed or missed the removed pin $pin (exit $broken)"
-  exit 1
-fi
-echo "check-views-test: PASS, the check failed on the lef without $pin (exit $broken)"
+
+# expect_finding COPY EXIT PATTERN WHAT: the intact copy must not show the
+# finding, the broken copy must exit 1 with it
+expect_finding() {
+  if grep -q "$3" "$build/intact.log"; then
+    echo "FAIL: the intact copy already shows: $4"
+    exit 1
+  fi
+  if [ "$2" -ne 1 ] || ! grep -q "$3" "$build/$1.log"; then
+    echo "FAIL: the check passed or missed $4 (exit $2)"
+    exit 1
+  fi
+  echo "check-views-test: PASS, the check failed on $4 (exit $2)"
+}
+
+{ grep "^FAIL: corner order" "$build/slowfast.log" || true; } | head -3
+expect_finding broken "$broken" "^FAIL: $pin: missing from the lef view\$" "the lef without $pin"
+expect_finding slowfast "$slowfast" "^FAIL: corner order: [0-9]* output bits out of order\$" \
+  "a fast view with the slow delays"
