@@ -28,11 +28,11 @@ same way.
    CD-5   a lone ``rst_n`` returns set 0 with reset   serious   the configuration resets only when both     bench run mreset
           tables while set 1 was active                         resets are asserted
    CD-6   an RVT clock tree reaches about 365 ps      serious   SLVT tree and clock gates, clock wire RC    make clock-report on
-          against the 350 ps cap; the first routed              on M5, gates split at 40 registers, the     release-1.2-eco's final database:
-          LVT tree read 394.3 ps at SS                          flow's own padding of early branches,       331.0 ps at SS (run records
+          against the 350 ps cap; the first routed              on M5, gates split at 40 registers, the     release-1.3's final database:    
+          LVT tree read 394.3 ps at SS                          flow's own padding of early branches,       332.1 ps at SS (run records
                                                                 leaves clustered by three gates or six      "Clock insertion delay trials",
                                                                 registers, leaf nets on M4 to M7            "Clock leaves on the clock
-                                                                                                            layers" and "Release 1.2")
+                                                                                                            layers" and "Release 1.3")
    CD-7   M6 and M8 both run east-west, so the mesh   serious   vertical M7 straps                          power grid stage
           joins the grid only by chance                                                                     (``check_power_grid``)
    CD-8   at 480 points e = N/4 needs +1.0, which     moderate  exact rotations at multiples of N/4; a      bench run lengths, model tests
@@ -46,8 +46,8 @@ same way.
    CD-11  ``in_ready`` accepts a beat that the reset  moderate  superseded by CD-15: the main reset         bench run mreset
           logic then discards                                   reaches every register and both stream
                                                                 flags on one ``clk`` edge
-   CD-12  one feed point per 50 um over the bank      moderate  M8 and M9 straps at 2.0 um, M8 at half the  IR analysis of release-1.2-eco
-          cluster reads about 4.8% of drop; run                 M9 pitch, M9 fed along its straps at the    (2.71% VDD, 1.93% VSS) and runs
+   CD-12  one feed point per 50 um over the bank      moderate  M8 and M9 straps at 2.0 um, M8 at half the  IR analysis of release-1.3    
+          cluster reads about 4.8% of drop; run                 M9 pitch, M9 fed along its straps at the    (2.72% VDD, 1.94% VSS) and runs
           flow-full read 4.25% at the banks, taken              top's pad pitch                             ir-calib and ir-regrid (run
           mostly in M9 between feed points                                                                  record "Static drop at the
                                                                                                             banks")

@@ -708,15 +708,13 @@ the clock tree.
 Results
 -------
 
-The figures are those of ``release-1.2``, ``make signoff`` from a clean
-checkout of 3724f27 on twelve threads, and of ``release-1.2-eco``, which
-took its routed database through the ECO stage of 799e548 (the second
-round of swaps); the run record "Release 1.2" gives the time and peak
-memory of each stage.
+The figures are those of ``release-1.3``, ``make signoff`` from a clean
+checkout of 63e4b41 on twelve threads; the run record "Release 1.3" gives
+the time and peak memory of each stage.
 Slacks are the flow's own, at SS for setup and FF for hold in the mission
 mode, with 5% OCV and the specification's clock uncertainty.
 
-.. table:: Flow figures of release-1.2 and release-1.2-eco
+.. table:: Flow figures of release-1.3
 
    ==============================  ==================================
    figure                          value
@@ -727,20 +725,25 @@ mode, with 5% OCV and the specification's clock uncertainty.
    die                             260.928 x 164.160 um
    placement: WNS, hold            +20.1 ps, +10.0 ps
    clock tree: WNS, hold           +19.9 ps, +10.0 ps
-   global route: WNS, hold         -24.9 ps, +5.1 ps, no overflow
-   detailed route: WNS, hold       -26.4 ps, +0.6 ps, no violation
-   ECO stage of 3724f27            -1.2 ps, +0.6 ps (shift +0.6 ps)
-   ECO stage of 799e548            +5.7 ps, +0.6 ps (27 trim swaps)
-   cells after routing             131,451 (fill, taps, caps aside)
-   cell area after routing         18,357.1 um2
-   RVT, LVT, SLVT                  57.3%, 39.2%, 3.5%
-   wire                            910,757 um, 1,331,914 vias
+   global route: WNS, hold         -24.4 ps, +3.7 ps, no overflow
+   detailed route: WNS, hold       -32.4 ps, -2.8 ps, no violation
+   ECO stage                       +3.1 ps, +5.0 ps (shift +5.0 ps;
+                                   19 trim swaps)
+   cells after routing             131,712 (fill, taps, caps aside)
+   cell area after routing         18,378.2 um2
+   RVT, LVT, SLVT                  57.3%, 39.1%, 3.5%
+   wire                            914,967 um, 1,338,976 vias
    ==============================  ==================================
 
 The wire length and via count are the sign-off's reading of the final
 database; the rest is from the flow's stage summaries.
-The sign-off read +5.7 ps of setup at SS and +2.6 ps of hold at FF on
-``release-1.2-eco``'s final database, and 18,601.1 um2 of cells in its
-own count (137,029 cells); the two counts were not reconciled.
+The sign-off read +3.1 ps of setup at SS and +4.6 ps of hold at FF on
+``release-1.3``'s final database, and 18,622.2 um2 of cells in its own
+count (137,290 cells); the two counts were not reconciled.
+The global-route repair does not repeat from run to run on twelve
+threads (-24.9 ps in ``release-1.2`` from the same clock-stage database),
+so the slacks after it differ by some picoseconds from run to run; the
+run record "Release 1.3" shows where the spread arises.
+``release-1.2``'s figures are in the run record "Release 1.2".
 ``release-1.0``'s figures, the build of d9fbe95 without the ECO repair
 round and the dead-flop removal, are in the run record "Release 1.0".

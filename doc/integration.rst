@@ -21,21 +21,21 @@ In the shift mode both clocks run at 100 MHz from their own ports.
 
 The insertion delays below are from the port to every flip-flop and
 macro clock pin of the routed slice, extracted with OpenRCX (``make
-clock-report`` on the final database of run ``release-1.2-eco``, release
-1.2).
+clock-report`` on the final database of run ``release-1.3``, release
+1.3).
 The top balances its spine to them.
 
-.. table:: Clock arrivals at the slice's sinks (ps, release-1.2-eco)
+.. table:: Clock arrivals at the slice's sinks (ps, release-1.3)
 
    ======  ======  ========  ======  ======
    clock   corner  earliest  latest  skew
    ======  ======  ========  ======  ======
-   clk     SS      259.2     331.0   71.8
-   clk     TT      199.8     255.6   55.8
-   clk     FF      167.4     215.2   47.8
+   clk     SS      259.8     332.1   72.3
+   clk     TT      200.3     256.5   56.2
+   clk     FF      167.9     216.0   48.1
    hclk    SS      217.1     229.7   12.6
-   hclk    TT      163.4     175.1   11.6
-   hclk    FF      135.3     146.8   11.4
+   hclk    TT      163.4     175.1   11.7
+   hclk    FF      135.4     147.1   11.7
    ======  ======  ========  ======  ======
 
 The top may stop ``clk`` of an idle slice.
@@ -190,7 +190,7 @@ The flops' scan output is the inverting ``QN`` of ``SDFHx*``, so a chain
 inverts at every flop; ``make scan-shift`` shifts a pattern through every
 chain of the final netlist and checks it at the outputs.
 
-.. table:: Scan chains (stitched database of ``release-1.2``, which ``release-1.2-eco`` reused)
+.. table:: Scan chains (stitched database of ``release-1.3``)
 
    =====  =====  ======  ===============  =================
    chain  clock  length  input            output
@@ -206,7 +206,7 @@ chain of the final netlist and checks it at the outputs.
    =====  =====  ======  ===============  =================
 
 The stitch stage removes the flip-flops that feed nothing (214 in
-``release-1.2``, with 1,389 cells of logic that fed only them) before it
+``release-1.3``, with 1,389 cells of logic that fed only them) before it
 builds the chains.
 
 Routing over and around the slice
@@ -232,20 +232,20 @@ Each rail of the slice is fed at its M9 straps, which are its supply pins,
 at points 50 um apart along every strap of that rail.
 The slice's static drop is held to 3% per rail with that feed; the top's
 own drop adds to it.
-With that feed the sign-off's static analysis read 2.71% on VDD and
-1.93% on VSS (run ``release-1.2-eco``), with the power of the sustained
-workload at TT, 124.4 mW, in which the banks and stores count 1.5 mW and
+With that feed the sign-off's static analysis read 2.72% on VDD and
+1.94% on VSS (run ``release-1.3``), with the power of the sustained
+workload at TT, 124.5 mW, in which the banks and stores count 1.5 mW and
 2.5 mW each, since their views carry no power.
 
-.. table:: Threshold-voltage mix and leakage (make leakage, release-1.2-eco)
+.. table:: Threshold-voltage mix and leakage (make leakage, release-1.3)
 
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
    flavour  cells     cells    area (um2)  area     leakage SS   leakage TT   leakage FF
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
-   RVT      80,894    59.0%    10,812.2    58.1%    84.6 uW      6.1 uW       5.6 uW
-   LVT      51,581    37.6%    6,917.6     37.2%    477.5 uW     49.0 uW      26.5 uW
-   SLVT     4,554     3.3%     871.2       4.7%     616.5 uW     101.6 uW     65.4 uW
-   all      137,029   100%     18,601.1    100%     1,178.5 uW   156.6 uW     97.5 uW
+   RVT      81,113    59.1%    10,824.3    58.1%    84.7 uW      6.1 uW       5.6 uW
+   LVT      51,558    37.6%    6,914.3     37.1%    477.2 uW     48.9 uW      26.5 uW
+   SLVT     4,619     3.4%     883.6       4.7%     624.2 uW     102.9 uW     66.2 uW
+   all      137,290   100%     18,622.2    100%     1,186.1 uW   157.9 uW     98.3 uW
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
 
 The table counts the cells with a Liberty view (fill, decap and taps

@@ -264,3 +264,140 @@ signoff/cdeq_slice.toml --release -j 10 --out`` a folder of its own, at
    rebuilt, levels, faults
 
 under the release bars, ``record`` included.
+
+Release 1.3
+===========
+
+``release-1.3`` is ``make signoff`` from a clean checkout of 63e4b41 with
+an empty build folder, on twelve threads (``FLOW_THREADS=12``), on this
+machine (15 cores, 47 GB), from 13:46 to 17:49.
+63e4b41 differs from 799e548, whose scripts made release 1.2's final
+database from the ECO stage on, only in the documents and in the view
+check (``flow/check_views.py`` and its test), which no stage reads.
+The probe ``grt-probe`` ran beside it for its first 13 minutes.
+
+.. table:: Stages of release-1.3
+
+   ==============================  ========  ==========  =========  =========  ========
+   stage                           time      peak (GB)   WNS (ps)   hold (ps)  cells
+   ==============================  ========  ==========  =========  =========  ========
+   synthesis                       4 min     4.5         --         --         130,522
+   floorplan, grid, scan flops     4 min     6.0         --         --         --
+   placement and repair            48 min    6.5         +20.1      +10.0      128,589
+   scan stitching                  2 min     2.7         --         --         --
+   clock tree and repair           6 min     2.9         +19.9      +10.0      130,867
+   global route and repair         15 min    5.0         -24.4      +3.7       131,676
+   detailed route, fill, RC        75 min    45.5        -32.4      -2.8       131,676
+   ECO: repair, reroute, RC        33 min    42.7        +3.1       +5.0       131,712
+   final database, GDS             4 min     3.5         --         --         --
+   whole sign-off run              28 min    18.1        --         --         --
+   own checks                      23 min    --          --         --         --
+   ==============================  ========  ==========  =========  =========  ========
+
+Times are from the files' time stamps: 3 h 40 min to the end of the whole
+sign-off run, 4 h 2 min with the own checks, of which the release run
+``release-check-1.3`` shared the last 13 minutes.
+Peaks are the machine's used memory, which a sampler read every 30 s,
+so the first two stages include ``grt-probe``; the detailed router's
+figure is its own high-water mark from its log (the machine read
+46.1 GB then).
+Slacks are the flow's own: setup at SS and hold at FF in the mission mode,
+with global-route parasitics up to global routing and OpenRCX after.
+Cell counts leave out fill, taps and end caps; the synthesis count is the
+synthesis statistics' own, which counts the macros.
+Synthesis, the floorplan, the grid and the scan flops gave files equal,
+byte for byte, to ``release-1.2``'s; the placed database's DEF equals
+``release-1.2``'s, and so does the DEF of the clock stage's database,
+with the same stitching summary (214 dead flip-flops and 1,389 cells
+removed; seven ``clk`` chains of 1,653 or 1,654 flops and one ``hclk``
+chain of 486).
+Global routing ended with no overflow; its repair left -24.4 ps at SS
+with 131,676 cells, where ``release-1.2`` had -24.9 ps with 131,438.
+Detailed routing converged in seven passes (25,388, 3,145, 1,840, 28, 4,
+4 and 0 violations).
+The ECO stage's repair round found 33 pins over the slew margin and
+mended them all, placed 11 span buffers, repaired setup with 50 resized
+cells (45 of them a faster flavour) and one clone to +7.3 ps in its own
+estimate, repaired hold in both modes with nine buffers, and rerouted 83
+nets in one attempt (1,005, 23, 16 and 0 violations); its first round of
+swaps found nothing under its margin, the rerouted database's own
+extraction read +0.4 ps, and the second round swapped 19 cells one
+flavour faster, none taken back for hold, to +3.1 ps.
+
+The whole sign-off run inside ``make signoff`` (``signoff run
+signoff/cdeq_slice.toml --out build/signoff/full``) ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS cdeq_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+.. table:: Main items of the whole run of release-1.3
+
+   =====================  =============================================
+   item                   release-1.3
+   =====================  =============================================
+   setup at SS            +3.1 ps (func), +83.8 ps (shift)
+   hold at FF             +4.6 ps, both modes
+   clock slew at TT       42.9 ps, no pin over 60 ps
+   data slew              worst 0.271 ns at SS, 0.254 ns at TT, 0.259 ns
+                          at FF, none over 0.32 ns
+   capacitance, ports     no pin over; every port buffered
+   DRC, LVS, routing      pass (0 router violations, 0 shorts, 0 opens)
+   static drop            2.72% VDD, 1.94% VSS
+   power, workload        124.5 mW at TT
+   rtl                    12,536 of 12,538 registers proved, 0
+                          differences in 64 random runs; passes
+   record                 16 of 16 against ``runs/signoff.csv``
+   =====================  =============================================
+
+The worst setup path runs from ``butterfly_from_mult`` to
+``u_butterfly/tree_part[1].rotate_first_rows[194]``, the same class of
+path as release 1.2's.
+The own checks that ``make signoff`` ran next on the same final database
+all passed: ``make vt-mix`` (3.36% SLVT and 59.08% RVT of 137,290 logic
+cells), ``make clock-report`` (``clk`` 259.8 to 332.1 ps at SS, 72.3 ps of
+skew; 56.2 ps at TT and 48.1 ps at FF; ``hclk`` 229.7 ps and 12.6 ps at
+SS), ``make scan-shift`` (8 of 8 chains, no mismatch) and ``make
+four-state-final`` (14 of 14 outputs known after reset).
+``make views FLOW_THREADS=4``, ``make check-views``, ``make
+check-views-test`` and ``make leakage`` then ran on the same database and
+passed (the test sees the check fail on a LEF without ``hready`` and on a
+copy whose FF model is the SS model, with 134 output bits out of order);
+the leakage table of the integration notes is ``make leakage``'s.
+
+The release run ``release-check-1.3`` (``signoff run
+signoff/cdeq_slice.toml --release -j 10 --out`` a folder of its own, at
+63e4b41, from 17:35 to 18:17, beside the own checks and the views) on the
+same database ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS cdeq_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+under the release bars; ``record`` passed 16 of 16 items against
+``runs/signoff.csv`` as 63e4b41 holds it.
+
+grt-probe: the spread of the global-route repair
+------------------------------------------------
+
+``release-1.2-cut`` and ``release-1.2`` had read -3.1 ps and -24.9 ps
+after global routing from the same flow inputs.
+``grt-probe`` ran the global-route stage (``flow/grt.tcl``) on
+``release-1.2``'s clock-stage database outside any build folder, on three
+threads in place of twelve: it wrote the same summary as ``release-1.2``
+to the last figure (-24.9 ps, -91.4 ps of TNS, +5.1 ps of hold, 131,438
+cells), with the same log, its time, memory and thread lines aside.
+``release-1.3`` then ran the same stage on twelve threads from a
+database whose DEF equals that one, and its log departs from
+``release-1.2``'s after the repair of slew and capacitance, whose counts
+and legalization are the same in both (55 resized, 138 buffers on 84
+nets): the incremental global route that follows and the estimate on it
+gave 711 endpoints under the setup margin at -119.7 ps in
+``release-1.3`` against 486 at -86.0 ps in ``release-1.2``.
+The spread therefore arises in the incremental global route on twelve
+threads, or in the estimate read from it, and not upstream; two runs on
+three threads to show that a lower thread count repeats were not made.
+The spread is known upstream as global-route non-determinism (OpenROAD
+issue "Global route non-determinism in sky130hd/microwatt").

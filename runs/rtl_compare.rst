@@ -363,3 +363,5 @@ the start, and ``rtl`` passed on its final database and on that of
 ``release-1.2-eco`` (12,536 of 12,538 registers proved, no difference in
 64 random runs, no pending row); the run record "Release 1.2" gives the
 rest of those runs.
+It passed again, with the same figures, on the final database of
+``release-1.3``, the clean build of 63e4b41 (run record "Release 1.3").

@@ -80,6 +80,9 @@ Areas are standard cells without the macros.
    trim-probe           ECO probe           +5.7       0         +0.6       --      --      18,357  Release 1.2
    release-1.2-eco (o)  ECO swaps           +5.7       0         +2.6       --      0       18,601  Release 1.2
    release-check-1.2    sign-off            +5.7       0         +2.6       --      0       18,601  Release 1.2
+   grt-probe            global route        -24.9      -0.09     +5.1       0       --      18,355  Release 1.3
+   release-1.3 (p)      ECO reroute         +3.1       0         +4.6       0       0       18,622  Release 1.3
+   release-check-1.3    sign-off            +3.1       0         +4.6       --      0       18,622  Release 1.3
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -169,6 +172,12 @@ flow's own timing and area after its ECO stage.
 ``trim-probe`` ran the second round of swaps and the extraction on
 ``release-1.2``'s ECO database outside its build folder, with the flow's
 own timing and area.
+Run (p) ``release-1.3`` is ``make signoff`` from a clean checkout of
+63e4b41; its timing columns and area are its whole sign-off run's, and
+``release-check-1.3`` is the release sign-off run on its final database.
+``grt-probe`` ran the global-route stage on ``release-1.2``'s clock-stage
+database on three threads outside any build folder, with the flow's own
+timing and area.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
