@@ -379,6 +379,21 @@ same database ended in
 under the release bars; ``record`` passed 16 of 16 items against
 ``runs/signoff.csv`` as 63e4b41 holds it.
 
+The recording run ``record-1.3`` (``signoff run signoff/cdeq_slice.toml
+--record -j 12 --out`` a folder of its own, in a checkout of 63e4b41 of
+its own, from 18:23 to 19:01, beside a continuous-integration run) on
+the same database ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS cdeq_slice: 28 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+and wrote its figures to ``runs/signoff.csv``: setup 0.003145 ns, hold
+0.004611 ns, cell area 18,622.2 um2, power 124.494 mW and wire
+914,967 um took the place of ``record-1.1``'s, and the other figures
+were unchanged.
+
 grt-probe: the spread of the global-route repair
 ------------------------------------------------
 

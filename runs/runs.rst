@@ -83,6 +83,7 @@ Areas are standard cells without the macros.
    grt-probe            global route        -24.9      -0.09     +5.1       0       --      18,355  Release 1.3
    release-1.3 (p)      ECO reroute         +3.1       0         +4.6       0       0       18,622  Release 1.3
    release-check-1.3    sign-off            +3.1       0         +4.6       --      0       18,622  Release 1.3
+   record-1.3           sign-off            +3.1       0         +4.6       --      0       18,622  Release 1.3
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -174,7 +175,8 @@ flow's own timing and area after its ECO stage.
 own timing and area.
 Run (p) ``release-1.3`` is ``make signoff`` from a clean checkout of
 63e4b41; its timing columns and area are its whole sign-off run's, and
-``release-check-1.3`` is the release sign-off run on its final database.
+``release-check-1.3`` is the release sign-off run on its final database,
+and ``record-1.3`` the recording run on it.
 ``grt-probe`` ran the global-route stage on ``release-1.2``'s clock-stage
 database on three threads outside any build folder, with the flow's own
 timing and area.
