@@ -25,20 +25,18 @@ set repaired [open $out/eco_repaired.txt]
 puts -nonewline $summary [read $repaired]
 close $repaired
 puts $summary "hold_wns_shift_ps [format %.1f $hold_shift_after]"
-set swaps 0
-if {[file exists $out/eco_swaps.txt]} {
-  set report [open $out/eco_swaps.txt]
-  set swaps [llength [split [string trim [read $report]] \n]]
+# swaps of a round, one line each in its report, when the stage has run it
+proc swap_count {path} {
+  if {![file exists $path]} {
+    return 0
+  }
+  set report [open $path]
+  set count [llength [split [string trim [read $report]] \n]]
   close $report
+  return $count
 }
-puts $summary "vt_swaps $swaps"
-# the second round, on this extraction, when the stage has run it
-set trims 0
-if {[file exists $out/eco_trims.txt]} {
-  set report [open $out/eco_trims.txt]
-  set trims [llength [split [string trim [read $report]] \n]]
-  close $report
-}
-puts $summary "vt_trim_swaps $trims"
+puts $summary "vt_swaps [swap_count $out/eco_swaps.txt]"
+# the second round, on this extraction
+puts $summary "vt_trim_swaps [swap_count $out/eco_trims.txt]"
 write_summary $summary
 close $summary
