@@ -414,5 +414,169 @@ gave 711 endpoints under the setup margin at -119.7 ps in
 The spread therefore arises in the incremental global route on twelve
 threads, or in the estimate read from it, and not upstream; two runs on
 three threads to show that a lower thread count repeats were not made.
+(The subsection "grt-repeat" of the run record "Repeat of release 1.3"
+later made them and revises this reading.)
 The spread is known upstream as global-route non-determinism (OpenROAD
 issue "Global route non-determinism in sky130hd/microwatt").
+
+Repeat of release 1.3
+=====================
+
+``repeat-1.3`` is ``make signoff FLOW_THREADS=12`` from a clean checkout
+of 5ae66a8 with an empty build folder, on a machine that had replaced the
+one of release 1.3 (15 cores, 47 GB, its build folder empty), judged by
+the ``signoff`` command installed there, version 1.6d, from 19:50 on
+23 December to 00:30 on 24 December (4 h 40 min).
+5ae66a8 differs from 63e4b41, release 1.3's commit, only in documents,
+run records, the layout picture and ``runs/signoff.csv``, which no stage
+reads.
+A continuous-integration run on a fresh clone of 5ae66a8 (rc 0, 921 s)
+shared its first 16 minutes, and the probes ``grt-repeat-a`` and
+``grt-repeat-b`` shared its whole sign-off run.
+
+.. table:: Stages of repeat-1.3
+
+   ==============================  ========  ==========  =========  =========  ========
+   stage                           time      peak (GB)   WNS (ps)   hold (ps)  cells
+   ==============================  ========  ==========  =========  =========  ========
+   synthesis                       6 min     --          --         --         130,522
+   floorplan, grid, scan flops     7 min     --          --         --         --
+   placement and repair            63 min    2.2         +20.1      +10.0      128,589
+   scan stitching                  2 min     2.4         --         --         --
+   clock tree and repair           7 min     2.6         +19.9      +10.0      130,867
+   global route and repair         12 min    4.4         +8.8       +9.6       131,372
+   detailed route, fill, RC        88 min    45.1        -7.1       +1.2       131,372
+   ECO: repair, reroute, RC        39 min    42.2        +3.9       +1.2       131,383
+   final database, GDS             1 min     1.1         --         --         --
+   whole sign-off run              33 min    33.6        --         --         --
+   own checks                      22 min    14.7        --         --         --
+   ==============================  ========  ==========  =========  =========  ========
+
+Times are from the files' time stamps: 3 h 45 min to the end of the whole
+sign-off run, 4 h 40 min with the own checks (``/usr/bin/time``: exit 0,
+4:40:09, largest resident set 46.2 GB).
+Placement took 15 minutes longer than in ``release-1.3`` while the
+continuous-integration run shared the machine.
+Peaks are the machine's used memory, which a sampler read every 30 s from
+20:05 on (none for the first two stages); the routers' figures are
+their own high-water marks from their logs, and the sign-off run's
+includes the two probes beside it.
+Slacks are the flow's own: setup at SS and hold at FF in the mission mode,
+with global-route parasitics up to global routing and OpenRCX after.
+Cell counts leave out fill, taps and end caps; the synthesis count is the
+synthesis statistics' own, which counts the macros, and equals
+``release-1.3``'s.
+Placement and the clock stage gave the same summaries as
+``release-1.3`` (+20.1 ps and 128,589 cells; +19.9 ps and 130,867
+cells); global routing ended with no overflow and its repair read
++8.8 ps, where ``release-1.3`` read -24.4 ps (subsection below).
+Detailed routing converged in seven passes (25,097, 3,027, 1,737, 33, 3,
+3 and 0 violations).
+The ECO stage found no pin over the slew margin, placed one span buffer,
+repaired setup with 21 cells one flavour faster and three pin swaps, and
+found no hold under zero in either mode; its reroute of 31 nets stopped on
+a pin without access point (DRT-1231) in its first attempt, and its
+second attempt, with that net's wires removed as the stage's script
+does, ended with 0 violations after four passes (466, 27, 21, 0); the
+second round of swaps changed 11 cells one flavour faster, to +3.9 ps.
+
+The whole sign-off run inside ``make signoff`` (``signoff run
+signoff/cdeq_slice.toml --out build/signoff/full``) ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS cdeq_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+.. table:: Main items of the whole run of repeat-1.3
+
+   =====================  =============================================
+   item                   repeat-1.3
+   =====================  =============================================
+   setup at SS            +3.9 ps (func), +83.7 ps (shift)
+   hold at FF             +3.3 ps, both modes
+   clock slew at TT       43.0 ps, no pin over 60 ps
+   data slew              worst 0.271 ns at SS, 0.255 ns at TT, 0.267 ns
+                          at FF, none over 0.32 ns
+   capacitance, ports     no pin over; every port buffered
+   DRC, LVS, routing      pass (0 router violations, 0 shorts, 0 opens)
+   static drop            2.71% VDD, 1.93% VSS
+   power, workload        124.4 mW at TT
+   cell area              18,593.5 um2, 136,961 logic cells
+   wire                   909,810 um, 1,330,470 vias
+   rtl                    12,536 of 12,538 registers proved, 0
+                          differences in 64 random runs; passes
+   record                 16 of 16 against ``runs/signoff.csv``
+   =====================  =============================================
+
+The worst setup path runs from ``butterfly_from_mult`` to
+``u_butterfly/tree_part[1].rotate_first_rows[198]``, the class of path of
+releases 1.2 and 1.3; the worst hold path at FF runs from
+``u_cfg_regs/store0_wdata[115]`` to a coefficient store's write data.
+``record`` compared the run with ``runs/signoff.csv`` as 5ae66a8 holds
+it, ``record-1.3``'s figures: every figure lies inside its tolerance
+(setup 0.003869 against 0.003145 ns, hold 0.003255 against 0.004611 ns,
+cell area 18,593 against 18,622 um2, wire 909,810 against 914,967 um).
+The own checks that ``make signoff`` ran next on the same final database
+all passed: ``make vt-mix`` (3.41% SLVT and 59.02% RVT of 136,961 logic
+cells), ``make clock-report`` (``clk`` 262.5 to 330.4 ps at SS, 67.9 ps of
+skew; 52.5 ps at TT and 44.9 ps at FF; ``hclk`` 230.4 ps and 12.6 ps at
+SS), ``make scan-shift`` (8 of 8 chains: seven ``clk`` chains of 1,653 or
+1,654 flops and one ``hclk`` chain of 486, no mismatch) and ``make
+four-state-final`` (14 of 14 outputs known after reset).
+``make views FLOW_THREADS=4``, ``make check-views``, ``make
+check-views-test`` and ``make leakage`` then ran on the same database,
+beside the own checks, and passed (the test sees the check fail on a LEF
+without ``hready`` and on a copy whose FF model is the SS model, with 134
+output bits out of order); leakage reads 1,183.3, 157.5 and 98.1 uW at
+SS, TT and FF, within 0.3% of release 1.3's table in the integration
+notes.
+
+The release run ``release-check-r1.3`` (``signoff run
+signoff/cdeq_slice.toml --release -j 10 --out`` a folder of its own, in
+the same checkout, from 00:09 to 00:51, beside the own checks and the
+views) on the same database ended in
+
+.. code-block:: text
+
+   SIGNOFF PASS cdeq_slice: 29 passed; not applicable: frozen, antenna,
+   rebuilt, levels, faults
+
+under the release bars; ``record`` passed 16 of 16 items against
+``runs/signoff.csv`` as 5ae66a8 holds it.
+
+The figures of the README and of the integration notes stay those of
+``release-1.3``, the release; ``repeat-1.3`` shows that the release
+rebuilds from committed files on a new machine and passes the sign-off
+command installed there, and its figures lie within the record's
+tolerances of release 1.3's.
+Its layout picture was not committed.
+After the run, the ECO stage's extraction script counts the swaps of its
+two rounds with one procedure in place of two copies of the same lines;
+run alone in a scratch folder on ``repeat-1.3``'s ECO database (four
+threads, 3 min 20 s), it wrote a summary equal to the stage's own.
+No other stage has run with that change.
+
+grt-repeat: the global-route repair on one database
+---------------------------------------------------
+
+``grt-repeat-a`` and ``grt-repeat-b`` ran the global-route stage
+(``flow/grt.tcl``) on ``repeat-1.3``'s clock-stage database, each outside
+any build folder on three threads in place of twelve, side by side during
+the whole sign-off run (844 and 838 s).
+Both wrote the summary of ``repeat-1.3``'s own stage (+8.8 ps of setup,
++9.6 ps of hold, 131,372 cells), and their logs equal each other and
+``repeat-1.3``'s twelve-thread log, time, memory and thread lines aside.
+With ``grt-probe``, which did the same on ``release-1.2``'s database,
+the stage has now repeated three times out of three on a given database,
+on three threads and on twelve.
+The spread between runs (-24.9 ps in ``release-1.2``, -24.4 ps in
+``release-1.3``, +8.8 ps here) is therefore more likely to enter with the
+clock-stage database itself, whose binary differed between
+``release-1.2`` and ``release-1.3`` while its DEF did not (subsection
+"grt-probe" above), than with the thread count: the departure that
+``release-1.3``'s log showed after the slew repair is where the
+difference becomes visible, not necessarily where it starts.
+What in the database differs (object order, for instance) was not
+looked for; ``repeat-1.3``'s clock-stage DEF was not compared with
+``release-1.3``'s, which left with the replaced machine.

@@ -84,6 +84,10 @@ Areas are standard cells without the macros.
    release-1.3 (p)      ECO reroute         +3.1       0         +4.6       0       0       18,622  Release 1.3
    release-check-1.3    sign-off            +3.1       0         +4.6       --      0       18,622  Release 1.3
    record-1.3           sign-off            +3.1       0         +4.6       --      0       18,622  Release 1.3
+   repeat-1.3 (q)       ECO reroute         +3.9       0         +3.3       0       0       18,593  Repeat of release 1.3
+   grt-repeat-a         global route        +8.8       0         +9.6       0       --      18,348  Repeat of release 1.3
+   grt-repeat-b         global route        +8.8       0         +9.6       0       --      18,348  Repeat of release 1.3
+   release-check-r1.3   sign-off            +3.9       0         +3.3       --      0       18,593  Repeat of release 1.3
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -180,6 +184,13 @@ and ``record-1.3`` the recording run on it.
 ``grt-probe`` ran the global-route stage on ``release-1.2``'s clock-stage
 database on three threads outside any build folder, with the flow's own
 timing and area.
+Run (q) ``repeat-1.3`` is ``make signoff`` from a clean checkout of
+5ae66a8 on a replaced machine; its timing columns and area are its whole
+sign-off run's, and ``release-check-r1.3`` is the release sign-off run on
+its final database.
+``grt-repeat-a`` and ``grt-repeat-b`` ran the global-route stage on
+``repeat-1.3``'s clock-stage database on three threads outside any build
+folder, with the flow's own timing and area.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
