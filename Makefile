@@ -40,9 +40,14 @@ four-state:
 four-state-synth: ci-flow
 	BUILD_DIR=$(BUILD)/four_state_synth tests/four_state/run.sh $(FLOW_OUT)-ci/synth.v
 
+# ahb_if with the set_broken register reading main_copy 50 ps late
+.PHONY: race
+race:
+	BUILD_DIR=$(BUILD)/unit/race tests/unit/run_race.sh
+
 # continuous integration: model, vectors, bench, coverage and mutants, four-state
 # simulation, flow to placement, floorplan targets, early sign-off
-ci: model cases-check bench-ci four-state four-state-synth early
+ci: model cases-check bench-ci four-state four-state-synth race early
 
 four-state-final: $(FLOW_FINAL_DB)
 	BUILD_DIR=$(BUILD)/four_state_final tests/four_state/run.sh $(FLOW_OUT)/final/cdeq_slice.v

@@ -41,6 +41,21 @@ proc clock_root {iterm} {
   }
 }
 
+# a register whose D is the rst_n port itself is the first stage of a
+# synchronizer of that asynchronous port
+proc samples_rst_n {flop} {
+  set net [[$flop findITerm D] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getName] eq "rst_n"} {
+      return 1
+    }
+  }
+  return 0
+}
+
 # clocks of the registers and ports within a few gates of a pin; rst_n is
 # left out because it reaches registers only through its synchronizers or
 # the test bypass
@@ -130,7 +145,7 @@ foreach flop $swapped {
   odb::dbStringProperty_create $flop scan_clock $root
   dict incr domain_count $root
 
-  set first 0
+  set first [samples_rst_n $flop]
   foreach source [sources_of [$flop findITerm D] 3] {
     if {$source ne "" && $source ne $root} {
       set first 1

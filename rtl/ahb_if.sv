@@ -28,7 +28,7 @@ module ahb_if (
 
   input  logic        clk,
   input  logic        cross_rst_n,
-  output logic        fabric_reset_n,
+  output logic        config_keep_n,
   output logic        xreq,
   input  logic        xdone,
   input  logic        fifo_pop,
@@ -82,6 +82,8 @@ module ahb_if (
   logic        refused;
   logic        decode_error;
   logic        main_copy;
+  logic        main_view_n;
+  logic [1:0]  fabric_view_n;
   logic        xdone_h;
   logic        main_ready;
   logic        cross_reset;
@@ -111,14 +113,26 @@ module ahb_if (
 
   assign unused_inputs = ^{hburst, hprot, hmastlock, htrans[0]};
 
-  // fabric reset copy for the main domain
-  // the main domain synchronizes this register, not the port, so that the crossing starts at an hclk flop
+  // configuration reset, judged here from views of the two resets that are
+  // delayed alike (two hclk edges each, for both edges of both resets), so
+  // that lone resets of the two domains in either order never meet here;
+  // the main domain synchronizes this register
+  sync_2ff u_main_view (
+    .clk   (hclk),
+    .rst_n (1'b1),
+    .d     (main_arst_n),
+    .q     (main_view_n)
+  );
+
   always_ff @(posedge hclk) begin
-    fabric_reset_n <= hresetn;
+    fabric_view_n <= {fabric_view_n[0], hresetn};
+    config_keep_n <= main_view_n | fabric_view_n[1];
   end
 
   // crossing reset handshake
-  reset_sync u_main_copy (
+  // main_copy is synchronous: every register that takes it sees one view of
+  // the fall of rst_n
+  reset_sync #(.SYNC_STAGES(2)) u_main_copy (
     .clk       (hclk),
     .arst_n    (main_arst_n),
     .test_mode (test_mode),
@@ -132,8 +146,6 @@ module ahb_if (
     .q     (xdone_h)
   );
 
-  // main_copy falls asynchronously, so xreq can resolve late on that edge. It
-  // is set again on the next one, and nothing crosses until xdone_h falls.
   always_ff @(posedge hclk) begin
     if (!hresetn || !main_copy) begin
       xreq <= 1'b1;

@@ -468,7 +468,7 @@ module cdeq_slice (
 
   // configuration
   logic         xreq;
-  logic         fabric_reset_n;
+  logic         config_keep_n;
   logic         xdone;
   logic         cross_rst_n;
   logic         fifo_pop;
@@ -516,7 +516,7 @@ module cdeq_slice (
     .status_set_broken   (status_set_broken),
     .clk                 (clk),
     .cross_rst_n         (cross_rst_n),
-    .fabric_reset_n      (fabric_reset_n),
+    .config_keep_n       (config_keep_n),
     .xreq                (xreq),
     .xdone               (xdone),
     .fifo_pop            (fifo_pop),
@@ -533,7 +533,8 @@ module cdeq_slice (
   cfg_regs u_cfg_regs (
     .clk              (clk),
     .rst_n            (main_rst_n),
-    .hresetn          (fabric_reset_n),
+    .hresetn          (hresetn),
+    .config_keep_n    (config_keep_n),
     .test_mode        (test_mode),
     .scan_en          (scan_en),
     .xreq             (xreq),

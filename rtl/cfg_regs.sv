@@ -2,6 +2,7 @@ module cfg_regs (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         hresetn,
+  input  logic         config_keep_n,
   input  logic         test_mode,
   input  logic         scan_en,
 
@@ -59,9 +60,10 @@ module cfg_regs (
 
   step_t        step;
   logic         xreq_c;
+  logic [1:0]   xreq_primed;
+  logic         xreq_seen;
   logic         end_reset;
-  logic         hresetn_sync;
-  logic         hresetn_main;
+  logic         config_keep_sync_n;
   logic         config_reset;
   logic         entry_load;
   logic         entry_clk;
@@ -106,23 +108,39 @@ module cfg_regs (
     .q     (xreq_c)
   );
 
-  assign end_reset = ~rst_n | xreq_c;
+  // After its own reset the main end waits until the synchronizer, past its
+  // reset value, shows the fabric end's request, so that a short rst_n
+  // cannot let it read the FIFO before the fabric end has reset it. The test
+  // mode bypasses the fabric end's capture of rst_n, so there it does not
+  // wait.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      xreq_primed <= 2'b00;
+      xreq_seen <= 1'b0;
+    end else begin
+      xreq_primed <= {xreq_primed[0], 1'b1};
+      if (test_mode || (xreq_primed[1] && xreq_c)) begin
+        xreq_seen <= 1'b1;
+      end
+    end
+  end
+
+  assign end_reset = ~rst_n | xreq_c | ~(xreq_seen | test_mode);
   assign cross_rst_n = ~end_reset;
 
   always_ff @(posedge clk) begin
     xdone <= ~end_reset;
   end
 
-  // configuration reset, both resets asserted
-  sync_2ff u_hresetn_sync (
+  // configuration reset, both resets asserted, as the fabric end judges it
+  sync_2ff u_config_sync (
     .clk   (clk),
     .rst_n (1'b1),
-    .d     (hresetn),
-    .q     (hresetn_sync)
+    .d     (config_keep_n),
+    .q     (config_keep_sync_n)
   );
 
-  assign hresetn_main = test_mode ? hresetn : hresetn_sync;
-  assign config_reset = ~rst_n & ~hresetn_main;
+  assign config_reset = test_mode ? ~rst_n & ~hresetn : ~config_keep_sync_n;
 
   // entry register
   assign entry_load = step == IDLE & ~fifo_empty & ~end_reset;
@@ -356,11 +374,30 @@ module cfg_regs (
   end
 
   // sticky flag events
+  // Each toggle changes at most once in four clk cycles, more than one hclk
+  // period, so that the fabric end's synchronizer sees every change. Events
+  // of a flag that come while its toggle is held make one change at the end
+  // of the hold.
+  logic [2:0] error_event;
+  logic [2:0] error_pending;
+  logic [1:0] error_hold [3];
+
+  assign error_event = {event_overlap, event_stream, event_len};
+
   always_ff @(posedge clk) begin
-    if (end_reset) begin
-      error_toggle <= 3'd0;
-    end else begin
-      error_toggle <= error_toggle ^ {event_overlap, event_stream, event_len};
+    for (int flag = 0; flag < 3; flag++) begin
+      if (end_reset) begin
+        error_toggle[flag] <= 1'b0;
+        error_pending[flag] <= 1'b0;
+        error_hold[flag] <= 2'd0;
+      end else if (error_hold[flag] != 2'd0) begin
+        error_pending[flag] <= error_pending[flag] | error_event[flag];
+        error_hold[flag] <= error_hold[flag] - 2'd1;
+      end else if (error_pending[flag] | error_event[flag]) begin
+        error_toggle[flag] <= ~error_toggle[flag];
+        error_pending[flag] <= 1'b0;
+        error_hold[flag] <= 2'd3;
+      end
     end
   end
 

@@ -238,15 +238,21 @@ module in_stage
     end
   end
 
-  // ready for the next beat, counting the beat that may arrive now as taken
-  // and leaving out this cycle's writes to keep the grants off this path
-  logic [8:0] beats_taken;
+  // ready for the next beat, counting the beat that lands now and the beat
+  // that transfers now; in_valid only selects between two terms worked out
+  // beforehand, and this cycle's writes are left out to keep the grants off
+  // this path
+  logic       taken_now;
+  logic [8:0] beats_landed;
+  logic [3:0] level_landed;
   logic       room;
   logic       beats_left;
 
-  assign beats_taken = {1'b0, beat} + {8'b0, accept} + {8'b0, in_ready};
-  assign room = ({1'b0, fill_level} + {3'b0, accept} + {3'b0, in_ready}) <= 4'd3;
-  assign beats_left = beats_taken <= {1'b0, last_beat};
+  assign taken_now = in_ready & in_valid;
+  assign beats_landed = {1'b0, beat} + {8'b0, accept};
+  assign level_landed = {1'b0, fill_level} + {3'b0, accept};
+  assign room = taken_now ? level_landed <= 4'd2 : level_landed <= 4'd3;
+  assign beats_left = taken_now ? beats_landed < {1'b0, last_beat} : beats_landed <= {1'b0, last_beat};
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

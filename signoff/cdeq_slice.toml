@@ -48,24 +48,41 @@ scheme = "reset"
 from = ["rst_n"]
 to = ["u_ahb_if.u_main_copy.clear_stage", "u_main_reset.clear_stage"]
 modes = ["func"]
-reason = "rst_n is asynchronous and clears two reset synchronizers, one on each clock, which release it on their own clocks"
-
-[[crossing]]
-scheme = "reset"
-from = ["u_ahb_if.fabric_reset_n"]
-modes = ["func"]
-reason = "the registered fabric reset enters the main domain only through the two-flop hresetn synchronizer in the configuration registers"
+reason = "rst_n is asynchronous and clears two reset synchronizers, one on each clock; each holds its output through two plain flops of its clock, so its assertion as well as its release reaches the logic on that clock's edges; on hclk the synchronizer's output is the only view of the assertion that xreq, set_broken and status_clk_req take, and the one other path into hclk logic is the plain synchronizer of the configuration reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_ahb_if.xreq", "u_cfg_regs.xdone", "u_cfg_regs.active_set", "u_cfg_regs.main_switch_wait", "u_cfg_regs.shadow_ready"]
-reason = "request and acknowledge levels of the configuration handshake and status levels, each held for many cycles of the receiving clock and taken through a two-flop synchronizer"
+from = ["rst_n"]
+to = ["u_ahb_if.u_main_view.first"]
+modes = ["func"]
+reason = "rst_n is sampled by a plain two-flop hclk synchronizer that delays both of its edges by two hclk edges, as two hclk flops delay hresetn, so that the configuration reset judges the overlap of the two resets from views that lag the ports alike"
+
+[[crossing]]
+scheme = "reset"
+from = ["u_ahb_if.config_keep_n"]
+modes = ["func"]
+reason = "the configuration reset level, low while the hclk views of both resets are low, enters the main domain only through the two-flop synchronizer in the configuration registers, whose output resets the configuration synchronously; it changes only with the resets at the ports"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ahb_if.xreq", "u_cfg_regs.xdone"]
+reason = "request and acknowledge levels of the four-phase configuration handshake, each held until the other end answers it, so for at least one hclk period, and taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.active_set"]
+reason = "status level of the set select, which changes only at a swap, at most once per block, and is taken through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_cfg_regs.shadow_ready", "u_cfg_regs.main_switch_wait"]
+reason = "status levels of the ready mark and of a waiting switch block, taken through a two-flop synchronizer into the status bits alone; when a switch block is already waiting as a commit lands, or the mark is already set when a switch block arrives, the swap takes the mark in the cycle it rises, so either level can last one clk cycle and STATUS may not show it"
 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_cfg_regs.read_toggle", "u_cfg_regs.error_toggle"]
 gated_by = ["u_ahb_if.u_xdone_sync.q", "u_ahb_if.xreq"]
-reason = "toggle events for read data and error responses, which change once per transfer and are detected by an edge after a two-flop synchronizer; the synchronizers are cleared while the configuration handshake resets the fabric side"
+reason = "toggle events, detected by an edge after a two-flop synchronizer; the read toggle changes once per read, and only one read is outstanding; each error toggle changes at most once in four clk cycles (3.6 ns), more than one hclk period and the sampling window, with events merged meanwhile, so every change is sampled; the synchronizers are cleared while the configuration handshake resets the fabric side"
 
 [[crossing]]
 scheme = "synchroniser"
