@@ -26,7 +26,9 @@ same way.
    CD-4   an AHB write in the first cycle after       serious   the ``hclk`` logic takes ``hresetn``        bench runs ahb and hreset
           ``hresetn`` is lost with OKAY                         directly as a synchronous reset
    CD-5   a lone ``rst_n`` returns set 0 with reset   serious   the configuration resets only when both     bench run mreset
-          tables while set 1 was active                         resets are asserted
+          tables while set 1 was active                         resets are asserted together, judged on
+                                                                ``hclk`` from views of the two resets
+                                                                delayed alike
    CD-6   an RVT clock tree reaches about 365 ps      serious   SLVT tree and clock gates, clock wire RC    make clock-report on
           against the 350 ps cap; the first routed              on M5, gates split at 40 registers, the     release-1.3's final database:    
           LVT tree read 394.3 ps at SS                          flow's own padding of early branches,       332.1 ps at SS (run records

@@ -13,9 +13,9 @@ Clocks
 ``clk`` is the 1.125 GHz main clock, derived from the 72 GSa/s converter
 rate divided by 64.
 The top balances the slice array, the distributor and the collector on one
-spine, and the slice's own tree is budgeted at 300 ps of the 350 ps
-insertion cap, with at most 80 ps of skew to every flop and macro clock
-pin.
+spine.
+The slice's own tree is held to the specification's limits on insertion
+delay and skew, and the table below gives the arrivals that it has.
 ``hclk`` is the 400 MHz fabric clock, asynchronous to ``clk``.
 In the shift mode both clocks run at 100 MHz from their own ports.
 

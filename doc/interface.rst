@@ -59,7 +59,8 @@ Input I is in the low byte of a lane and output I in the low ten bits.
 ``status_error`` is {err_overlap, err_stream, err_len} (bit 0 is err_len).
 Every output leaves a register.
 Every input lands in a register, except that ``out_ready`` and ``hready``
-steer their output registers' load through a shallow decode.
+steer their output registers' load and ``in_valid`` selects the next value
+of ``in_ready``, each through a shallow decode.
 
 Input stream
 ============
@@ -96,10 +97,9 @@ With ``out_ready`` held high, the output can deliver one beat a cycle.
 Throughput
 ==========
 
-At 1,024 points a slice that is never held up by its streams completes a
-block every 2,720 cycles plus a hand-over of less than 30 cycles.
-Shorter blocks complete sooner, as the specification's block period
-table gives.
+A slice that is never held up by its streams completes blocks at a period
+of at most the transform time in the specification's block period table
+plus 30 cycles (2,750 cycles at 1,024 points).
 The distributor sees ``in_ready`` low while both buffers are busy.
 
 AHB-Lite port
@@ -111,6 +111,9 @@ accepted.
 A transfer of another size, to an unmapped address, or that a rule below
 refuses ends with a two-cycle ERROR response.
 IDLE and BUSY transfers get a zero-wait OKAY.
+A transfer to an ``hclk`` register, and a read of COMMIT, completes after
+one wait state.
+A write to ID or STATUS completes with OKAY and has no effect.
 Bursts are taken as single transfers.
 
 Register map
@@ -135,8 +138,8 @@ Register map
 L is a length code from 0 to 8 and w a coefficient word from 0 to 255.
 s is a slot from 0 to 4, and slots 5 to 7 are unmapped.
 Main-domain registers are those of the shadow set.
-Their reset is the configuration reset, which takes place only while both
-resets are asserted.
+Their reset is the configuration reset, which takes place only when both
+resets are asserted together.
 
 .. table:: Register fields
 
@@ -144,8 +147,12 @@ resets are asserted.
    register    bits     field        meaning
    ==========  =======  ===========  ===================================================
    STATUS      0        active       the active set
-   STATUS      1        ready        the shadow set is committed and ready
-   STATUS      2        switch_wait  a switch block waits for the shadow set
+   STATUS      1        ready        the shadow set is committed and ready (may
+                                     not show a mark that a waiting switch block
+                                     takes at once)
+   STATUS      2        switch_wait  a switch block waits for the shadow set (may
+                                     not show a wait of one ``clk`` cycle for a
+                                     set that is already ready)
    STATUS      3        clk_req      as ``status_clk_req``
    STATUS      4        main_ready   the main end of the crossings is out of reset
    STATUS      5        set_broken   a lone ``rst_n`` may have lost shadow writes
@@ -164,16 +171,21 @@ resets are asserted.
    ==========  =======  ===========  ===================================================
 
 Unlisted bits read as 0 and ignore writes.
-The sticky flags in STATUS are cleared by ``hresetn``, and ``set_broken``
-is cleared by ``hresetn`` and set by a lone ``rst_n``.
+The sticky flags in STATUS, ``set_broken`` among them, are cleared by
+``hresetn``.
+``set_broken`` is set by a lone ``rst_n`` that falls while
+STATUS.main_ready is high.
+After one that falls while ``main_ready`` is low, when no accepted write
+can be waiting, it may stay clear.
+Power-on leaves it clear.
 
 Main-domain access
 ------------------
 
 Writes and reads of main-domain registers, and commits, pass through one
 write FIFO of eight entries into the main domain, in order.
-A write or commit completes with OKAY as soon as it enters the FIFO; the
-FIFO being full adds wait states.
+A write or commit completes with OKAY when it enters the FIFO, after one
+wait state if the FIFO has room and later while it is full.
 A read enters the FIFO too and completes, with wait states, when its data
 returns from the main domain.
 A read therefore returns the value after every earlier write.
@@ -202,7 +214,8 @@ Access rules
                                                  passed the FIFO and its writes landed
    input or output beats against the engine      the engine has the bank ports first;
                                                  beats stall, none is lost or repeated
-   read of CLEAR or COMMIT                       OKAY, reads as 0
+   read of CLEAR or COMMIT                       OKAY, reads as 0, also while the main end
+                                                 is in reset
    ===========================================  ==========================================
 
 Resets at the ports
@@ -220,10 +233,13 @@ Resets at the ports
                               ``in_ready``, ``out_valid``, ``out_first`` and
                               ``out_last`` are low until the reset ends; blocks in flight are lost;
                               configuration and both stores kept; ready mark
-                              cleared; ``set_broken`` set; main-domain
-                              accesses end with ERROR until the main end
-                              reports its reset done; ``status_clk_req`` high
-                              from the assertion until then
+                              and STATUS.locked cleared; ``set_broken`` set
+                              as given under the register fields; from the
+                              third ``hclk`` edge after it falls at the
+                              latest, STATUS.main_ready is low,
+                              main-domain accesses end with ERROR and
+                              ``status_clk_req`` is high, until the main end
+                              reports its reset done
    ``hresetn`` alone          the ``hclk`` registers and the FIFO reset; the
                               main domain keeps processing blocks with its
                               sets; ready mark cleared; ``status_clk_req`` high

@@ -301,8 +301,8 @@ The transform of a block therefore takes the sum over its 2P passes of
    1,024  2,720                at most 512
    =====  ===================  =======================
 
-At 1,024 points the sustained block period is 2,720 cycles plus the
-hand-over between blocks (below 30 cycles), within the required 2,800.
+The sustained block period is at most the transform time in the table
+plus 30 cycles (2,750 cycles at 1,024 points), within the required 2,800.
 
 Streams and bank ports
 ----------------------
@@ -363,6 +363,8 @@ overlap, output shift and pass shifts for its length.
 The drain of the block uses the latched copy.
 A block whose tag length differs from its set's length sets the sticky
 error flag ``err_len`` and is processed as its tag says.
+A SET_LENGTH above 8 matches no block, so every block on that set sets
+``err_len``.
 A block whose overlap V is N or more sets ``err_overlap`` and is drained
 as if V were N - 4.
 
@@ -408,32 +410,60 @@ Main reset
 Fabric reset
    ``hresetn`` is synchronous to ``hclk`` and is used directly by the
    ``hclk`` logic, so a transfer in the first cycle after it is seen.
-   It is synchronized into ``clk`` to reset the main end of the crossings.
+   It reaches the main domain only as the crossing handshake's request
+   (``xreq``), which holds the main end of the crossings in reset, and as
+   the configuration reset.
+
+Main reset on the ``hclk`` side
+   ``rst_n`` is captured on the ``hclk`` side by its own synchronizer with
+   an asynchronous clear, so a short pulse on a gated slice is not missed.
+   Its output passes through two more ``hclk`` flops, so every ``hclk``
+   register sees one synchronous view of the fall of ``rst_n``.
+
+Configuration reset
+   The ``hclk`` end samples ``rst_n`` through a two-flop synchronizer and
+   delays ``hresetn`` through two flops, so both views lag the ports by
+   two ``hclk`` edges, for both edges of both resets.
+   An ``hclk`` register is low while both views are low.
+   The main domain takes that register through a two-flop synchronizer,
+   and the configuration registers (both sets' tables and set lengths,
+   and the set select) are reset while it is low.
+   Lone resets of the two domains therefore keep the configuration in
+   either order and at any spacing, as long as they do not overlap at the
+   ports.
+   Edges of the two resets closer together than a flip-flop's sampling
+   window (tens of picoseconds) may be taken either way.
+   The power-on reset that the integration notes give (section Resets and
+   power-on) resets the configuration, and whether a shorter overlap of
+   the two resets does so is free.
 
 A reset of one domain alone resets both ends of every crossing and clears
 the ready mark, and the other domain goes on.
-While ``rst_n`` is in effect, blocks in flight are lost and AHB accesses
-to main-domain state end with ERROR.
+While ``rst_n`` is in effect, blocks in flight are lost.
 While ``hresetn`` is in effect, the main domain keeps processing blocks
 with the sets it holds.
-The configuration registers (both sets' tables and set lengths, and the
-set select) are reset only while both resets are asserted, as at
-power-on.
 The coefficient stores keep their contents through any reset.
 
-A lone ``rst_n`` can lose writes that had an OKAY response and were still
-in the FIFO.
+After a lone ``rst_n``, AHB accesses to main-domain state end with ERROR
+from the fall of STATUS.main_ready, at the third ``hclk`` edge after
+``rst_n`` falls at the latest, until the main end reports its reset done.
+A lone ``rst_n`` that falls while ``main_ready`` is high can lose writes
+that had an OKAY response and were still in the FIFO, or that were
+accepted before ``main_ready`` fell.
 It therefore sets the sticky flag ``set_broken``, and commits end with
 ERROR until the fabric clears the flag.
 The fabric must then write the whole shadow set again.
+After a lone ``rst_n`` that falls while ``main_ready`` is low, every
+main-domain access has ended with ERROR and the FIFO has been reset, so
+no accepted write can be waiting and ``set_broken`` may stay clear.
 
 Clock request
    ``status_clk_req`` asks the top to run ``clk``.
    It is high while the write FIFO holds an entry or a main-domain read is
-   pending, and from the assertion of either reset until the main end of
-   the crossings reports that its reset is done.
-   ``rst_n`` is captured on the ``hclk`` side by its own synchronizer with
-   an asynchronous clear, so a short pulse on a gated slice is not missed.
+   pending, and during a reset until the main end of the crossings reports
+   that its reset is done.
+   It rises at the first ``hclk`` edge that samples ``hresetn`` low, and
+   at the third ``hclk`` edge after ``rst_n`` falls at the latest.
 
 In the test mode (``test_mode`` = 1) every synchronizer output is replaced
 by its reset port, so that scan controls reset.

@@ -87,8 +87,8 @@ reason = "toggle events, detected by an edge after a two-flop synchronizer; the 
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_ahb_if.u_fifo.wr_gray", "u_ahb_if.u_fifo.rd_gray"]
-gated_by = ["u_ahb_if.u_xdone_sync.q", "u_ahb_if.xreq", "u_cfg_regs.u_xreq_sync.q"]
-reason = "Gray-coded pointers of the write FIFO, each bit through a two-flop synchronizer that the configuration handshake clears with the FIFO on both sides"
+gated_by = ["u_ahb_if.u_xdone_sync.q", "u_ahb_if.xreq", "u_cfg_regs.u_xreq_sync.q", "u_cfg_regs.xreq_seen"]
+reason = "Gray-coded pointers of the write FIFO, each bit through a two-flop synchronizer that the configuration handshake clears with the FIFO on both sides; on the main side the clear holds after the main reset until the synchronized request has been seen"
 
 [[crossing]]
 scheme = "qualified"
