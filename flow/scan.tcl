@@ -41,10 +41,19 @@ proc clock_root {iterm} {
   }
 }
 
-# a register whose D is the rst_n port itself is the first stage of a
-# synchronizer of that asynchronous port
-proc samples_rst_n {flop} {
-  set net [[$flop findITerm D] getNet]
+# a register that samples the rst_n port is the first stage of a synchronizer
+# of that asynchronous port; synthesis leaves the synchronizer's tied-off
+# reset as an AND gate with a tie cell, so the trace passes such gates
+proc tied_high {net} {
+  if {$net eq "NULL"} {
+    return 0
+  }
+  set driver [driver_of $net]
+  return [expr {$driver ne "" && [string match TIEHI* [[[$driver getInst] getMaster] getName]]}]
+}
+
+proc samples_rst_n {iterm depth} {
+  set net [$iterm getNet]
   if {$net eq "NULL"} {
     return 0
   }
@@ -53,7 +62,25 @@ proc samples_rst_n {flop} {
       return 1
     }
   }
-  return 0
+  set driver [driver_of $net]
+  if {$driver eq "" || $depth == 0} {
+    return 0
+  }
+  set inst [$driver getInst]
+  set master [[$inst getMaster] getName]
+  if {[regexp {^(BUF|HB)} $master]} {
+    return [samples_rst_n [$inst findITerm A] [expr {$depth - 1}]]
+  }
+  if {![regexp {^AND} $master]} {
+    return 0
+  }
+  set open {}
+  foreach input [$inst getITerms] {
+    if {[$input isInputSignal] && ![tied_high [$input getNet]]} {
+      lappend open $input
+    }
+  }
+  return [expr {[llength $open] == 1 && [samples_rst_n [lindex $open 0] [expr {$depth - 1}]]}]
 }
 
 # clocks of the registers and ports within a few gates of a pin; rst_n is
@@ -145,7 +172,7 @@ foreach flop $swapped {
   odb::dbStringProperty_create $flop scan_clock $root
   dict incr domain_count $root
 
-  set first [samples_rst_n $flop]
+  set first [samples_rst_n [$flop findITerm D] 3]
   foreach source [sources_of [$flop findITerm D] 3] {
     if {$source ne "" && $source ne $root} {
       set first 1
