@@ -65,15 +65,15 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=lengths",
+      "+test=lengths,pace",
       "+test=workload",
       "+test=short",
       "+test=random +seed=7",
       "+test=switch",
       "+test=ahb",
-      "+test=hreset",
-      "+test=mreset",
-      "+test=mismatch",
+      "+test=hreset,resets",
+      "+test=mreset,pulse",
+      "+test=mismatch,breaks",
       "+test=random +case=switch +seed=3",
       "+test=random +case=lengths +seed=11",
       "+test=stall"
