@@ -89,6 +89,7 @@ Areas are standard cells without the macros.
    grt-repeat-b         global route        +8.8       0         +9.6       0       --      18,348  Repeat of release 1.3
    release-check-r1.3   sign-off            +3.9       0         +3.3       --      0       18,593  Repeat of release 1.3
    release-1.4-try (r)  global route        +6.2       0         +6.6       0       --      18,442  RTL repair after release 1.3
+   crossings-1.4        crossing check      --         --        --         --      --      --      RTL repair after release 1.3
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -195,6 +196,9 @@ folder, with the flow's own timing and area.
 Run (r) ``release-1.4-try`` is ``make signoff FLOW_THREADS=12`` from a
 clean checkout of e95a251, the repaired RTL; it was stopped in detailed
 routing, and its columns are the flow's own after global routing.
+``crossings-1.4`` is the sign-off's crossing check alone on
+``release-1.4-try``'s scan database of e95a251, which failed on the FIFO
+pointers and passed, 12 of 12, with b0c457b's entry.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
