@@ -110,45 +110,114 @@ its D pin.
 9e7a855 traces through such gates; on e95a251's scan database the marks
 gain exactly that flop (93 to 94).
 
-Layout run
-----------
+Layout runs
+-----------
 
 ``release-1.4-try`` is ``make signoff FLOW_THREADS=12`` from a clean
 checkout of e95a251 with an empty build folder, started at 17:39.
 It was stopped at 21:24, early in detailed routing, because the rest of the
 flow and the sign-off could not end within the working session.
+``release-1.4`` went on from its build folder at 23:37: the checkout moved
+to ef3bde6, and ``make signoff FLOW_THREADS=12`` started again at
+detailed routing from the global-routed database.
 
-.. table:: Stages of release-1.4-try
+Between the two commits the flow's only changed input is
+``flow/scan.tcl`` (9e7a855); the RTL, the file list, the constraints and
+every other flow script are equal.
+ef3bde6's scan insertion, run on ``release-1.4-try``'s grid database,
+wrote a database that differs from the run's in exactly one byte
+(``cmp -l``), the synchronizer mark of ``u_ahb_if.u_main_view.first`` (0
+in the run, 1 now; ``synchronizer_first_stages`` 93 against 94).
+Only the stitch stage reads that mark, when it moves a chain end off a
+first stage, and this stitch moved no end, so the stages after scan
+insertion were kept, and their databases carry the old mark.
+The checkout's file times were set back before the restart, so that make
+kept the stages whose inputs had not changed in content.
+A ``make signoff`` from a clean checkout of ef3bde6 was started as well
+and stopped in synthesis, because at this machine's speed the whole flow
+and sign-off take about ten hours (the stage times below), more than a
+working session.
 
-   ==============================  ========  =========  =========  ========
-   stage                           time      WNS (ps)   hold (ps)  cells
-   ==============================  ========  =========  =========  ========
-   synthesis                       10 min    --         --         130,568
-   floorplan, grid, scan flops     15 min    --         --         --
-   placement and repair            122 min   +20.0      +10.0      128,814
-   scan stitching                  5 min     --         --         --
-   clock tree and repair           18 min    +20.2      +10.0      131,382
-   global route and repair         39 min    +6.2       +6.6       132,313
-   ==============================  ========  =========  =========  ========
+.. table:: Stages of release-1.4-try and release-1.4
 
-Times are from the files' time stamps, and slacks are the flow's own
-(setup at SS, hold at FF, mission mode, global-route parasitics).
-Global routing ended with no overflow.
-The figures lie near ``repeat-1.3``'s (+20.1, +19.9 and +8.8 ps of setup
-after the same stages, 130,522 cells after synthesis), so the repair
+   ==============================  ========  ==========  =========  =========  ========
+   stage                           time      peak (GB)   WNS (ps)   hold (ps)  cells
+   ==============================  ========  ==========  =========  =========  ========
+   synthesis                       10 min    --          --         --         130,568
+   floorplan, grid, scan flops     15 min    --          --         --         --
+   placement and repair            122 min   --          +20.0      +10.0      128,814
+   scan stitching                  5 min     --          --         --         --
+   clock tree and repair           18 min    --          +20.2      +10.0      131,382
+   global route and repair         39 min    --          +6.2       +6.6       132,313
+   detailed route, fill, RC        205 min   44.8        -8.9       +4.8       132,313
+   ECO: repair and swaps           15 min    --          +6.3       +4.8       --
+   ECO: reroute                    73 min    43.6        --         --         --
+   ==============================  ========  ==========  =========  =========  ========
+
+The first six rows are ``release-1.4-try``'s, the rest ``release-1.4``'s.
+Times are from the files' time stamps, the router's peak is its own
+high-water mark, and slacks are the flow's own (setup at SS, hold at FF,
+mission mode, global-route parasitics up to global routing and OpenRCX
+after).
+Global routing ended with no overflow, and detailed routing converged in
+seven passes (26,343, 2,862, 1,647, 26, 4, 4 and 0 violations).
+The figures lie near ``repeat-1.3``'s (+20.1 ps after placement, +8.8 ps
+after global routing and -7.1 ps after detailed routing), so the repair
 costs no timing that these stages show.
 Every stage took two to three times as long as in ``repeat-1.3``
-(placement 63 min, global route 12 min there).
-Bench builds and mutant runs of up to five cores ran beside the
-placement; whether they or the machine caused the difference was not
-measured.
+(placement 63 min, global route 12 min and detailed route 88 min there).
+Bench builds and mutant runs ran beside ``release-1.4-try``'s placement,
+but nothing else ran beside ``release-1.4``'s detailed routing, which
+still took 2.3 times as long, so the machine is the likely cause.
 The stitched hclk chain (492 flops) ends on a FIFO word register, not on
-``u_ahb_if.u_main_view.first``, and no chain end was moved, so the
-scan marking that 9e7a855 adds would not have changed this stitch.
+``u_ahb_if.u_main_view.first``.
+
+The ECO stage's repair round, on the routed parasitics, found 39 pins
+over the slew margin and four setup endpoints (-8.9 ps).
+It resized 10 cells and inserted 19 buffers for slew, placed 15 span
+buffers and changed 13 cells (12 of them to a faster flavour) for setup,
+which left +6.3 ps of setup and +4.8 ps of hold, with 73 nets to route
+again; the threshold-voltage swaps then swapped nothing.
+The reroute's first attempt stopped after two passes (1,262 and 66
+violations) on a pin without an access point:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_butterfly/combine_slot\[1\].combine_part\[1\].combine_tree/_241_/A does not have access point
+
+The stage's script then removed that net's wires and routed again, as it
+is written to do.
+The second attempt fell to 66 violations by its fourth pass (1,328, 132,
+82 and 66) and held exactly 66 until the router gave up after pass 60,
+so the ECO database has 66 violations:
+
+.. table:: Violations left by the ECO reroute (last pass)
+
+   ========================  =====
+   kind                      count
+   ========================  =====
+   short                     9
+   metal spacing             13
+   end-of-line keep-out      14
+   end-of-line spacing       4
+   cut spacing table         10
+   recheck                   16
+   ========================  =====
+
+They lie on M2 to M5 and in the vias between them, on about thirty nets:
+nets of the new buffers (``span_net25556``, ``u_round_sat/span_net25565``,
+``net25542`` and others), nets next to them (``net23099``,
+``net23115``, ``u_bank_xbar/_00847_``, ``bank_rd_data[481]``), and the
+supply rails.
+In ``repeat-1.3`` the same stage routed its repair to no violation.
+The stage's extraction, second swaps, final database and GDS ran on after
+it, but a database with routing violations cannot be signed off, and no
+whole sign-off run was made on it.
 
 Not run
 -------
 
-The repaired RTL has no layout: no detailed routing, ECO stage, GDS,
-whole sign-off run, own checks of a final database or hand-off views.
+The repaired RTL has no signed-off layout: the ECO stage's reroute left
+66 violations, and no whole sign-off run, own checks of a final database
+or hand-off views were made.
 The integration notes keep release 1.3's figures.
