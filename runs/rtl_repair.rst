@@ -151,7 +151,7 @@ working session.
    global route and repair         39 min    --          +6.2       +6.6       132,313
    detailed route, fill, RC        205 min   44.8        -8.9       +4.8       132,313
    ECO: repair and swaps           15 min    --          +6.3       +4.8       --
-   ECO: reroute                    73 min    43.6        --         --         --
+   ECO: reroute, RC, swaps         88 min    43.6        +6.6       +4.8       132,347
    ==============================  ========  ==========  =========  =========  ========
 
 The first six rows are ``release-1.4-try``'s, the rest ``release-1.4``'s.
@@ -210,14 +210,23 @@ nets of the new buffers (``span_net25556``, ``u_round_sat/span_net25565``,
 ``net23115``, ``u_bank_xbar/_00847_``, ``bank_rd_data[481]``), and the
 supply rails.
 In ``repeat-1.3`` the same stage routed its repair to no violation.
-The stage's extraction, second swaps, final database and GDS ran on after
-it, but a database with routing violations cannot be signed off, and no
-whole sign-off run was made on it.
+The stage's extraction and second swaps ran on after it and read +6.6 ps
+of setup, +4.8 ps of hold at FF and +2.1 ps of hold in the shift mode,
+with 132,347 cells and no second swap, and the final database followed,
+but a database with routing violations cannot be signed off.
+
+The crossing check alone on that final database and its netlist
+(``crossings-1.4-final``, ``signoff run --only crossings`` in the build
+folder, with its own output folder) passed, 12 of 12, in 132 s; routing
+violations do not change the netlist that it reads.
+``make signoff`` went on to the whole sign-off run on the same database,
+which was stopped unfinished at the end of the working session, as was a
+gate-level bench run alone (``--only gatesim``) beside it.
 
 Not run
 -------
 
 The repaired RTL has no signed-off layout: the ECO stage's reroute left
 66 violations, and no whole sign-off run, own checks of a final database
-or hand-off views were made.
+or hand-off views were finished.
 The integration notes keep release 1.3's figures.

@@ -90,7 +90,8 @@ Areas are standard cells without the macros.
    release-check-r1.3   sign-off            +3.9       0         +3.3       --      0       18,593  Repeat of release 1.3
    release-1.4-try (r)  global route        +6.2       0         +6.6       0       --      18,442  RTL repair after release 1.3
    crossings-1.4        crossing check      --         --        --         --      --      --      RTL repair after release 1.3
-   release-1.4 (s)      ECO reroute         +6.3       0         +4.8       --      66      --      RTL repair after release 1.3
+   release-1.4 (s)      ECO reroute         +6.6       0         +4.8       --      66      18,446  RTL repair after release 1.3
+   crossings-1.4-final  crossing check      --         --        --         --      --      --      RTL repair after release 1.3
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -202,9 +203,10 @@ routing, and its columns are the flow's own after global routing.
 pointers and passed, 12 of 12, with b0c457b's entry.
 Run (s) ``release-1.4`` is ``make signoff FLOW_THREADS=12`` at ef3bde6
 in ``release-1.4-try``'s build folder, restarted at detailed routing;
-its slacks are the flow's own after the ECO stage's repair on the routed
-parasitics, and its DRC count is the ECO reroute's, whose last pass left
-66 violations.
+its slacks and area are the flow's own after the ECO stage's reroute and
+extraction, and its DRC count is the ECO reroute's, whose last pass left
+66 violations; ``crossings-1.4-final`` is the crossing check alone on its
+final database, which passed, 12 of 12.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
