@@ -222,6 +222,11 @@ violations do not change the netlist that it reads.
 ``make signoff`` went on to the whole sign-off run on the same database,
 which was stopped unfinished at the end of the working session, as was a
 gate-level bench run alone (``--only gatesim``) beside it.
+By then the whole run had passed ``lock``, ``size``, ``placement``,
+``design``, ``structure``, ``grid``, ``crossings`` (12 of 12), ``equiv``,
+``bench`` (16 of 16), ``coverage``, ``lvs`` and ``macros``; ``routing``,
+``drc``, the timing checks, ``rtl``, ``gatesim``, ``mutants`` and the rest
+had not ended, and ``routing`` and ``drc`` cannot pass on this database.
 
 Not run
 -------
