@@ -234,4 +234,6 @@ Not run
 The repaired RTL has no signed-off layout: the ECO stage's reroute left
 66 violations, and no whole sign-off run, own checks of a final database
 or hand-off views were finished.
+``signoff/pending`` lists the routing violations, with the router's
+count, and DRC on the same GDS, which the stopped run did not reach.
 The integration notes keep release 1.3's figures.
