@@ -97,6 +97,11 @@ if {$eco_repair} {
   remove_fillers
   global_route -start_incremental
 
+  # a functional patch on a database synthesized before an RTL change
+  if {[info exists ::env(FLOW_ECO_PATCH)] && $::env(FLOW_ECO_PATCH) ne ""} {
+    source $::env(FLOW_ECO_PATCH)
+  }
+
   if {$eco_balance} {
     # the tree was balanced on wires estimated from placement to 70 ps at
     # the slow corner; extracted, clk spread over 107.8 ps there (235.5 to

@@ -40,38 +40,98 @@ if {$rerouted > 0} {
 }
 
 proc eco_detailed_route {} {
+  file delete {*}[glob -nocomplain $::out/eco_drc.rpt $::out/eco_drc.rpt-*.rpt]
   detailed_route -output_drc $::out/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -or_seed 1 -verbose 1
 }
 set attempts 0
-while {$rerouted > 0} {
-  set attempt_log $out/logs/eco_route_attempt_$attempts.log
-  if {![catch {tee -file $attempt_log eco_detailed_route} message]} {
-    break
-  }
-  incr attempts
-  set log [open $attempt_log]
-  set pins [dict create]
-  foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-    dict set pins $pin 1
-  }
-  close $log
-  if {[dict size $pins] == 0 || $attempts > 8} {
-    error "eco route: $message"
-  }
-  foreach pin [dict keys $pins] {
-    set split [string last / $pin]
-    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-    if {$inst eq "NULL"} {
-      set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
+proc route_with_access {label} {
+  set block [ord::get_db_block]
+  while {1} {
+    set attempt_log $::out/logs/eco_route_${label}_$::attempts.log
+    if {![catch {tee -file $attempt_log eco_detailed_route} message]} {
+      return
     }
-    if {$inst eq "NULL"} {
-      error "eco route: no instance for $pin"
+    incr ::attempts
+    set log [open $attempt_log]
+    set pins [dict create]
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+      dict set pins $pin 1
     }
-    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-    puts "eco route: [$net getName] rerouted for $pin"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    close $log
+    if {[dict size $pins] == 0 || $::attempts > 8} {
+      error "eco route: $message"
     }
+    foreach pin [dict keys $pins] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco route: no instance for $pin"
+      }
+      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+      puts "eco route: [$net getName] rerouted for $pin"
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+}
+if {$rerouted > 0} {
+  route_with_access attempt
+}
+
+# markers left by the route
+# release-1.4's reroute stayed at 66 markers from its fourth pass to its
+# last, on about 30 nets beside the new buffers and the supply rails, after
+# an attempt that had stopped on DRT-1231. The nets named by the markers
+# lose their wires and are routed again from their guides, for at most
+# three more rounds.
+# the router writes its final marker report only when markers remain, so
+# the last pass's report stands in when it is missing
+proc marker_nets {} {
+  set block [ord::get_db_block]
+  set path $::out/eco_drc.rpt
+  if {![file exists $path]} {
+    set passes [lsort -integer [lmap name [glob -nocomplain $::out/eco_drc.rpt-*.rpt] {
+      regsub {.*-(\d+)\.rpt$} $name {\1}
+    }]]
+    if {[llength $passes] == 0} {
+      error "eco route: no marker report"
+    }
+    set path $::out/eco_drc.rpt-[lindex $passes end].rpt
+  }
+  set report [open $path]
+  set names [dict create]
+  foreach {- name} [regexp -all -inline {net:(\S+)} [read $report]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      set net [$block findNet [string map {\\ ""} $name]]
+    }
+    if {$net eq "NULL"} {
+      error "eco route: no net for marker source $name"
+    }
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
+      dict set names [$net getName] $net
+    }
+  }
+  close $report
+  return [dict values $names]
+}
+set marker_rounds 0
+if {$rerouted > 0} {
+  set nets [marker_nets]
+  while {[llength $nets] > 0 && $marker_rounds < 3} {
+    incr marker_rounds
+    puts "eco route: marker round $marker_rounds, [llength $nets] nets routed again"
+    foreach net $nets {
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    route_with_access markers_$marker_rounds
+    set nets [marker_nets]
   }
 }
 
@@ -87,4 +147,5 @@ set summary [open $out/eco_route.txt w]
 puts $summary "nets_without_wires $unrouted"
 puts $summary "nets_rerouted $rerouted"
 puts $summary "route_attempts [expr {$attempts + 1}]"
+puts $summary "marker_rounds $marker_rounds"
 close $summary

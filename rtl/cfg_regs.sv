@@ -63,6 +63,7 @@ module cfg_regs (
   logic [1:0]   xreq_primed;
   logic         xreq_seen;
   logic         end_reset;
+  logic         toggle_clear;
   logic         config_keep_sync_n;
   logic         config_reset;
   logic         entry_load;
@@ -127,6 +128,13 @@ module cfg_regs (
 
   assign end_reset = ~rst_n | xreq_c | ~(xreq_seen | test_mode);
   assign cross_rst_n = ~end_reset;
+
+  // The return toggles keep their value through the main end's own reset
+  // and are cleared only while the synchronizer, past its reset value, shows
+  // the fabric end's request. The fabric end then holds its edge detectors
+  // clear, and it releases them only after xdone, which follows the clear,
+  // so a change made by a reset is never taken as an event or a read.
+  assign toggle_clear = xreq_primed[1] & xreq_c;
 
   always_ff @(posedge clk) begin
     xdone <= ~end_reset;
@@ -289,9 +297,9 @@ module cfg_regs (
   end
 
   always_ff @(posedge clk) begin
-    if (end_reset) begin
+    if (toggle_clear) begin
       read_toggle <= 1'b0;
-    end else if (read_done) begin
+    end else if (!end_reset && read_done) begin
       read_toggle <= ~read_toggle;
     end
   end
@@ -387,7 +395,9 @@ module cfg_regs (
   always_ff @(posedge clk) begin
     for (int flag = 0; flag < 3; flag++) begin
       if (end_reset) begin
-        error_toggle[flag] <= 1'b0;
+        if (toggle_clear) begin
+          error_toggle[flag] <= 1'b0;
+        end
         error_pending[flag] <= 1'b0;
         error_hold[flag] <= 2'd0;
       end else if (error_hold[flag] != 2'd0) begin
