@@ -93,7 +93,7 @@ def main():
     ports_end = body.index(");\n") + 3
     body = body[:ports_end] + "\n".join(wires) + "\n" + body[ports_end:]
     body += "\n" + "\n".join(cells)
-    shutil.copyfile(path, path + ".base")
+    shutil.copy2(path, path + ".base")
     with open(path, "w") as output:
         output.write(source[:head] + body + source[tail:])
     print(f"toggle_clear_netlist: 9 cells on {len(FLOPS)} toggle flops in {path}")
