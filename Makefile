@@ -43,7 +43,10 @@ four-state-synth: ci-flow
 # ahb_if with the set_broken register reading main_copy 50 ps late
 .PHONY: race
 race:
-	BUILD_DIR=$(BUILD)/unit/race tests/unit/run_race.sh
+	status=0; \
+	BUILD_DIR=$(BUILD)/unit/race tests/unit/run_race.sh || status=1; \
+	BUILD_DIR=$(BUILD)/unit/return_race tests/unit/run_return_race.sh || status=1; \
+	exit $$status
 
 # continuous integration: model, vectors, bench, coverage and mutants, four-state
 # simulation, flow to placement, floorplan targets, early sign-off

@@ -72,7 +72,7 @@
       "+test=switch",
       "+test=ahb",
       "+test=hreset,resets",
-      "+test=mreset,pulse",
+      "+test=mreset,pulse,flags",
       "+test=mismatch,breaks",
       "+test=random +case=switch +seed=3",
       "+test=random +case=lengths +seed=11",

@@ -439,6 +439,10 @@ Configuration reset
 
 A reset of one domain alone resets both ends of every crossing and clears
 the ready mark, and the other domain goes on.
+The main end's return toggles (read data and error events) keep their
+value through its own reset and are cleared during the crossing handshake,
+while the fabric end holds its edge detectors clear, so a reset never sets
+an error flag or ends a read with OKAY.
 While ``rst_n`` is in effect, blocks in flight are lost.
 While ``hresetn`` is in effect, the main domain keeps processing blocks
 with the sets it holds.
