@@ -21,9 +21,15 @@ foreach net [$block getNets] {
 puts "eco route: $rerouted nets to route again, $unrouted nets without wires"
 
 # a detailed route on a routed database can stop on a pin without an access
-# point (DRT-1231) on a net that the round did not touch; that net's wires go
-# too, and the route starts again. The error's message holds only the code,
-# so each attempt's messages are kept in a file of their own and read there.
+# point (DRT-1231) on a net that the round did not touch, and it can leave
+# markers. A second detailed_route in the same session starts from the
+# first one's markers: in release-1.4 and release-1.5-try it held them
+# (66 and 63) through every pass. So each attempt is a session of its own:
+# it adds the nets of such pins, or the nets that the markers name, to
+# eco_route_nets.txt and asks for another attempt (eco_route.retry), and
+# the next session removes those nets' wires too before it routes. The
+# error's message holds only the code, so each attempt's messages are kept
+# in a file of their own and read there.
 # a marker report after every pass shows where the violations gather
 # the tree's nets carry a non-default rule of double spacing; read back from
 # the routed database, their wires broke it against the supply rails at
@@ -43,51 +49,27 @@ proc eco_detailed_route {} {
   file delete {*}[glob -nocomplain $::out/eco_drc.rpt $::out/eco_drc.rpt-*.rpt]
   detailed_route -output_drc $::out/eco_drc.rpt -drc_report_iter_step 1 -droute_end_iter 64 -or_seed 1 -verbose 1
 }
-set attempts 0
-proc route_with_access {label} {
-  set block [ord::get_db_block]
-  while {1} {
-    set attempt_log $::out/logs/eco_route_${label}_$::attempts.log
-    if {![catch {tee -file $attempt_log eco_detailed_route} message]} {
-      return
-    }
-    incr ::attempts
-    set log [open $attempt_log]
-    set pins [dict create]
-    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
-      dict set pins $pin 1
-    }
-    close $log
-    if {[dict size $pins] == 0 || $::attempts > 8} {
-      error "eco route: $message"
-    }
-    foreach pin [dict keys $pins] {
-      set split [string last / $pin]
-      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
-      }
-      if {$inst eq "NULL"} {
-        error "eco route: no instance for $pin"
-      }
-      set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
-      puts "eco route: [$net getName] rerouted for $pin"
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
+
+# nets named by earlier attempts
+set list_path $out/eco_route_nets.txt
+set listed {}
+if {[file exists $list_path]} {
+  set list_file [open $list_path]
+  set listed [split [string trim [read $list_file]] \n]
+  close $list_file
+}
+set attempt [llength [glob -nocomplain $out/logs/eco_route_attempt_*.log]]
+foreach name $listed {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    error "eco route: no net $name"
+  }
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
   }
 }
-if {$rerouted > 0} {
-  route_with_access attempt
-}
+puts "eco route: attempt $attempt, [llength $listed] listed nets routed again"
 
-# markers left by the route
-# release-1.4's reroute stayed at 66 markers from its fourth pass to its
-# last, on about 30 nets beside the new buffers and the supply rails, after
-# an attempt that had stopped on DRT-1231. The nets named by the markers
-# lose their wires and are routed again from their guides, for at most
-# three more rounds.
 # the router writes its final marker report only when markers remain, so
 # the last pass's report stands in when it is missing
 proc marker_nets {} {
@@ -113,25 +95,58 @@ proc marker_nets {} {
       error "eco route: no net for marker source $name"
     }
     if {[$net getSigType] in {SIGNAL CLOCK}} {
-      dict set names [$net getName] $net
+      dict set names [$net getName] 1
     }
   }
   close $report
-  return [dict values $names]
+  return [dict keys $names]
 }
-set marker_rounds 0
+
+# another attempt with more nets, at most five in all
+proc retry {names why} {
+  if {$::attempt >= 4} {
+    error "eco route: $why after [expr {$::attempt + 1}] attempts"
+  }
+  set list_file [open $::list_path a]
+  foreach name $names {
+    puts $list_file $name
+  }
+  close $list_file
+  close [open $::out/eco_route.retry w]
+  puts "eco route: $why, [llength $names] nets listed for the next attempt"
+  exit 1
+}
+
+file delete $out/eco_route.retry
+set attempt_log $out/logs/eco_route_attempt_$attempt.log
 if {$rerouted > 0} {
-  set nets [marker_nets]
-  while {[llength $nets] > 0 && $marker_rounds < 3} {
-    incr marker_rounds
-    puts "eco route: marker round $marker_rounds, [llength $nets] nets routed again"
-    foreach net $nets {
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+  if {[catch {tee -file $attempt_log eco_detailed_route} message]} {
+    set log [open $attempt_log]
+    set pins [dict create]
+    foreach {- pin} [regexp -all -inline {Pin (\S+) does not have access point} [read $log]] {
+      dict set pins $pin 1
     }
-    route_with_access markers_$marker_rounds
-    set nets [marker_nets]
+    close $log
+    if {[dict size $pins] == 0} {
+      error "eco route: $message"
+    }
+    set names {}
+    foreach pin [dict keys $pins] {
+      set split [string last / $pin]
+      set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ ""} [string range $pin 0 [expr {$split - 1}]]]]
+      }
+      if {$inst eq "NULL"} {
+        error "eco route: no instance for $pin"
+      }
+      lappend names [[[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet] getName]
+    }
+    retry $names "pins without access points"
+  }
+  set markers [marker_nets]
+  if {[llength $markers] > 0} {
+    retry $markers "markers left"
   }
 }
 
@@ -146,6 +161,6 @@ write_db $out/eco.odb
 set summary [open $out/eco_route.txt w]
 puts $summary "nets_without_wires $unrouted"
 puts $summary "nets_rerouted $rerouted"
-puts $summary "route_attempts [expr {$attempts + 1}]"
-puts $summary "marker_rounds $marker_rounds"
+puts $summary "route_attempts [expr {$attempt + 1}]"
+puts $summary "nets_listed_by_attempts [llength $listed]"
 close $summary

@@ -83,7 +83,8 @@ $(FLOW_OUT)/grt.odb: $(FLOW_OUT)/cts.odb flow/grt.tcl flow/grt_guides.tcl flow/r
 $(FLOW_OUT)/routed.odb: $(FLOW_OUT)/grt.odb flow/route.tcl $(FLOW_TIMED)
 	$(call FLOW_RUN,route)
 
-# repair with timing, flavour swaps, detailed route without timing, then
+# repair with timing, flavour swaps, detailed route without timing (again
+# in a new session while eco_route.tcl asks for another attempt), then
 # extraction; FLOW_ECO_SWAP=0 leaves the swaps out. A second round of swaps
 # (trim) then takes the rerouted database's own extraction, and where it
 # swaps a cell, the database is extracted and timed again.
@@ -97,7 +98,10 @@ $(FLOW_OUT)/eco.odb: $(FLOW_OUT)/routed.odb flow/eco.tcl flow/eco_route.tcl flow
 	  FLOW_SWAP_IN=eco_repaired.odb FLOW_SWAP_OUT=eco_swapped.odb \
 	    $(OPENROAD) -no_init -no_splash -threads $(FLOW_THREADS) -exit -log $(FLOW_OUT)/logs/eco_swap.log flow/eco_swap.tcl; \
 	fi
-	$(call FLOW_RUN,eco_route)
+	rm -f $(FLOW_OUT)/eco_route_nets.txt $(FLOW_OUT)/eco_route.retry $(FLOW_OUT)/logs/eco_route_attempt_*.log
+	until $(call FLOW_RUN,eco_route); do \
+	  [ -f $(FLOW_OUT)/eco_route.retry ] || exit 1; \
+	done
 	$(call FLOW_RUN,eco_extract)
 	if [ "$${FLOW_ECO_SWAP:-1}" != 0 ]; then \
 	  FLOW_SWAP_IN=eco.odb FLOW_SWAP_OUT=eco.odb FLOW_SWAP_SPEF=eco.spef FLOW_SWAP_REPORT=eco_trims.txt \
