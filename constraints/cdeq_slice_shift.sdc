@@ -73,6 +73,14 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
 set_false_path -hold -from [get_ports rst_n]
 
+# fabric reset in the test mode
+# test_mode also takes the configuration reset from the hresetn port, so
+# hresetn reaches clk registers there. While the chains shift those
+# registers take their scan inputs, and in capture the tester holds
+# hresetn, so its bound to them is the mission mode's hclk period in place
+# of the crossings' clk period
+set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 2500
+
 # scan data
 # chains 0 to 6 shift on clk and chain 7 on hclk
 set_input_delay {*}$outside -max 2000 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
