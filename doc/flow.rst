@@ -432,8 +432,16 @@ and writes ``eco.txt`` with the slacks before and after.
 A session that held both the timer and the router reached 48.9 GB on the
 47 GB machine, hence the two sessions.
 A detailed route on a routed database can stop on a pin without an access
-point (DRT-1231) on a net that the repair did not touch, so the route
-then destroys that net's wires too and starts again, up to eight times.
+point (DRT-1231) on a net that the repair did not touch.
+A second route in the same session starts from the first one's markers
+and can hold them to its last pass, so each attempt is a session of its
+own.
+An attempt that stops on such a pin, or ends with markers, lists their
+nets, and the next attempt starts again from ``eco_swapped.odb`` with
+those nets' wires destroyed too, for at most five attempts.
+A functional ECO can join the repair round through ``FLOW_ECO_PATCH``, a
+script that the round sources before its repair, so that its cells are
+legalized and its nets routed with the round's own.
 ``FLOW_ECO_BALANCE=1`` adds one round of ``clk`` balancing on the
 extracted arrivals ahead of the repair, with the clock stage's script;
 it is off, since the tree meets its skew without it.

@@ -21,21 +21,21 @@ In the shift mode both clocks run at 100 MHz from their own ports.
 
 The insertion delays below are from the port to every flip-flop and
 macro clock pin of the routed slice, extracted with OpenRCX (``make
-clock-report`` on the final database of run ``release-1.3``, release
-1.3).
+clock-report`` on the final database of run ``release-1.5``, release
+1.5).
 The top balances its spine to them.
 
-.. table:: Clock arrivals at the slice's sinks (ps, release-1.3)
+.. table:: Clock arrivals at the slice's sinks (ps, release-1.5)
 
    ======  ======  ========  ======  ======
    clock   corner  earliest  latest  skew
    ======  ======  ========  ======  ======
-   clk     SS      259.8     332.1   72.3
-   clk     TT      200.3     256.5   56.2
-   clk     FF      167.9     216.0   48.1
-   hclk    SS      217.1     229.7   12.6
-   hclk    TT      163.4     175.1   11.7
-   hclk    FF      135.4     147.1   11.7
+   clk     SS      264.7     332.0   67.3
+   clk     TT      201.7     255.7   54.0
+   clk     FF      167.2     215.0   47.7
+   hclk    SS      202.6     234.1   31.5
+   hclk    TT      152.3     179.1   26.7
+   hclk    FF      126.4     150.9   24.5
    ======  ======  ========  ======  ======
 
 The top may stop ``clk`` of an idle slice.
@@ -190,23 +190,23 @@ The flops' scan output is the inverting ``QN`` of ``SDFHx*``, so a chain
 inverts at every flop; ``make scan-shift`` shifts a pattern through every
 chain of the final netlist and checks it at the outputs.
 
-.. table:: Scan chains (stitched database of ``release-1.3``)
+.. table:: Scan chains (stitched database of ``release-1.5``)
 
    =====  =====  ======  ===============  =================
    chain  clock  length  input            output
    =====  =====  ======  ===============  =================
-   0      clk     1,653  ``scan_in[0]``   ``scan_out[0]``
-   1      clk     1,654  ``scan_in[1]``   ``scan_out[1]``
-   2      clk     1,654  ``scan_in[2]``   ``scan_out[2]``
-   3      clk     1,654  ``scan_in[3]``   ``scan_out[3]``
-   4      clk     1,654  ``scan_in[4]``   ``scan_out[4]``
-   5      clk     1,654  ``scan_in[5]``   ``scan_out[5]``
-   6      clk     1,654  ``scan_in[6]``   ``scan_out[6]``
-   7      hclk      486  ``scan_in[7]``   ``scan_out[7]``
+   0      clk     1,655  ``scan_in[0]``   ``scan_out[0]``
+   1      clk     1,656  ``scan_in[1]``   ``scan_out[1]``
+   2      clk     1,655  ``scan_in[2]``   ``scan_out[2]``
+   3      clk     1,656  ``scan_in[3]``   ``scan_out[3]``
+   4      clk     1,655  ``scan_in[4]``   ``scan_out[4]``
+   5      clk     1,656  ``scan_in[5]``   ``scan_out[5]``
+   6      clk     1,656  ``scan_in[6]``   ``scan_out[6]``
+   7      hclk      492  ``scan_in[7]``   ``scan_out[7]``
    =====  =====  ======  ===============  =================
 
 The stitch stage removes the flip-flops that feed nothing (214 in
-``release-1.3``, with 1,389 cells of logic that fed only them) before it
+``release-1.5``, with 1,386 cells of logic that fed only them) before it
 builds the chains.
 
 Routing over and around the slice
@@ -232,20 +232,20 @@ Each rail of the slice is fed at its M9 straps, which are its supply pins,
 at points 50 um apart along every strap of that rail.
 The slice's static drop is held to 3% per rail with that feed; the top's
 own drop adds to it.
-With that feed the sign-off's static analysis read 2.72% on VDD and
-1.94% on VSS (run ``release-1.3``), with the power of the sustained
-workload at TT, 124.5 mW, in which the banks and stores count 1.5 mW and
+With that feed the sign-off's static analysis read 2.71% on VDD and
+2.07% on VSS (run ``release-1.5``), with the power of the sustained
+workload at TT, 124.9 mW, in which the banks and stores count 1.5 mW and
 2.5 mW each, since their views carry no power.
 
-.. table:: Threshold-voltage mix and leakage (make leakage, release-1.3)
+.. table:: Threshold-voltage mix and leakage (make leakage, release-1.5)
 
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
    flavour  cells     cells    area (um2)  area     leakage SS   leakage TT   leakage FF
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
-   RVT      81,113    59.1%    10,824.3    58.1%    84.7 uW      6.1 uW       5.6 uW
-   LVT      51,558    37.6%    6,914.3     37.1%    477.2 uW     48.9 uW      26.5 uW
-   SLVT     4,619     3.4%     883.6       4.7%     624.2 uW     102.9 uW     66.2 uW
-   all      137,290   100%     18,622.2    100%     1,186.1 uW   157.9 uW     98.3 uW
+   RVT      80,963    58.7%    10,809.2    57.8%    84.8 uW      6.1 uW       5.6 uW
+   LVT      51,642    37.4%    6,911.1     37.0%    477.9 uW     49.0 uW      26.5 uW
+   SLVT     5,331     3.9%     970.4       5.2%     663.6 uW     109.3 uW     70.3 uW
+   all      137,936   100%     18,690.7    100%     1,226.3 uW   164.4 uW     102.5 uW
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
 
 The table counts the cells with a Liberty view (fill, decap and taps

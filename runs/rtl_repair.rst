@@ -231,9 +231,9 @@ had not ended, and ``routing`` and ``drc`` cannot pass on this database.
 Not run
 -------
 
-The repaired RTL has no signed-off layout: the ECO stage's reroute left
+Release-1.4's database was not signed off: the ECO stage's reroute left
 66 violations, and no whole sign-off run, own checks of a final database
-or hand-off views were finished.
-``signoff/pending`` lists the routing violations, with the router's
-count, and DRC on the same GDS, which the stopped run did not reach.
-The integration notes keep release 1.3's figures.
+or hand-off views were finished on it.
+Its routed database was carried on, with a further repair of the return
+toggles, in the run record "Return toggles and release 1.5", which also
+gives the cause of the 66 violations.

@@ -92,6 +92,8 @@ Areas are standard cells without the macros.
    crossings-1.4        crossing check      --         --        --         --      --      --      RTL repair after release 1.3
    release-1.4 (s)      ECO reroute         +6.6       0         +4.8       --      66      18,446  RTL repair after release 1.3
    crossings-1.4-final  crossing check      --         --        --         --      --      --      RTL repair after release 1.3
+   release-1.5-try (t)  ECO reroute         --         --        --         --      63      --      Return toggles and release 1.5
+   release-1.5 (u)      ECO reroute         +6.6       0         +4.8       --      0       18,447  Return toggles and release 1.5
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -207,6 +209,12 @@ its slacks and area are the flow's own after the ECO stage's reroute and
 extraction, and its DRC count is the ECO reroute's, whose last pass left
 66 violations; ``crossings-1.4-final`` is the crossing check alone on its
 final database, which passed, 12 of 12.
+Runs (t) and (u) continued ``release-1.4``'s build folder from its routed
+database with the return-toggle repair made as an ECO in the ECO stage.
+``release-1.5-try`` (at 191eee5) was stopped in the reroute, which held
+63 violations through its second route in one session; ``release-1.5``
+(reroute at 9ac5440) routed every attempt in a session of its own, and
+its columns are the flow's own after the ECO stage.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
