@@ -55,12 +55,19 @@ set_input_delay {*}$outside -max 400 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # ahb-lite, fabric reset and status, south edge
-set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready}]
+set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready}]
 set fabric_outputs [get_ports {hreadyout hresp hrdata[*] status_*}]
 set_input_delay {*}$fabric -max 1250 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 1250 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
+
+# fabric reset
+# test_mode also takes the configuration reset from the hresetn port, so
+# hresetn reaches clk registers within the crossings' bound; the tester
+# holds it as it holds rst_n, so its budget counts from the port's edge
+# and not from the fabric's 1.25 ns
+set_input_delay -clock hclk 0 [get_ports hresetn]
 
 # main reset
 # test_mode takes rst_n past the synchronizers to every register that it
@@ -72,14 +79,6 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 # no hold or removal check
 set_max_delay -ignore_clock_latency -from [get_ports rst_n] 889
 set_false_path -hold -from [get_ports rst_n]
-
-# fabric reset in the test mode
-# test_mode also takes the configuration reset from the hresetn port, so
-# hresetn reaches clk registers there. While the chains shift those
-# registers take their scan inputs, and in capture the tester holds
-# hresetn, so its bound to them is the mission mode's hclk period in place
-# of the crossings' clk period
-set_max_delay -ignore_clock_latency -from [get_ports hresetn] -to [get_clocks clk] 2500
 
 # scan data
 # chains 0 to 6 shift on clk and chain 7 on hclk
