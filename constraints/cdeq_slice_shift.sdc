@@ -65,9 +65,10 @@ set_output_delay {*}$fabric -min 0 $fabric_outputs
 # fabric reset
 # test_mode also takes the configuration reset from the hresetn port, so
 # hresetn reaches clk registers within the crossings' bound; the tester
-# holds it as it holds rst_n, so its budget counts from the port's edge
-# and not from the fabric's 1.25 ns
-set_input_delay -clock hclk 0 [get_ports hresetn]
+# holds it as it holds rst_n, so it gets no external budget here in place
+# of the fabric's 1.25 ns
+set_input_delay {*}$fabric -max 0 [get_ports hresetn]
+set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # main reset
 # test_mode takes rst_n past the synchronizers to every register that it
