@@ -18,6 +18,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 set_case_analysis 1 [get_ports scan_en]
 set_case_analysis 1 [get_ports test_mode]
 
+# hresetn acts only through D inputs, which no flop takes while the chains
+# shift, and the tester holds it high; without this the test mode's
+# configuration reset times hresetn's 1.25 ns budget into the clk domain
+# against the crossings' 0.889 ns bound
+set_case_analysis 1 [get_ports hresetn]
+
 # drivers and loads
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
@@ -55,20 +61,12 @@ set_input_delay {*}$outside -max 400 [get_ports out_ready]
 set_input_delay {*}$outside -min 0 [get_ports out_ready]
 
 # ahb-lite, fabric reset and status, south edge
-set fabric_inputs [get_ports {hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready}]
+set fabric_inputs [get_ports {hresetn hsel haddr[*] htrans[*] hwrite hsize[*] hburst[*] hprot[*] hmastlock hwdata[*] hready}]
 set fabric_outputs [get_ports {hreadyout hresp hrdata[*] status_*}]
 set_input_delay {*}$fabric -max 1250 $fabric_inputs
 set_input_delay {*}$fabric -min 0 $fabric_inputs
 set_output_delay {*}$fabric -max 1250 $fabric_outputs
 set_output_delay {*}$fabric -min 0 $fabric_outputs
-
-# fabric reset
-# test_mode also takes the configuration reset from the hresetn port, so
-# hresetn reaches clk registers within the crossings' bound; the tester
-# holds it as it holds rst_n, so it gets no external budget here in place
-# of the fabric's 1.25 ns
-set_input_delay {*}$fabric -max 0 [get_ports hresetn]
-set_input_delay {*}$fabric -min 0 [get_ports hresetn]
 
 # main reset
 # test_mode takes rst_n past the synchronizers to every register that it
