@@ -173,10 +173,51 @@ fabric input does, to the crossings' bound of one ``clk`` period
 (0.889 ns), which no layout can meet.
 Release 1.3's RTL had no such path, and ``release-1.4``'s whole run was
 stopped before ``slack`` ended.
-While the chains shift those registers take their scan inputs, and in
-capture the tester holds ``hresetn``, so 72f9722 bounds the path to the
-mission mode's ``hclk`` period (2.5 ns) with a written reason.
-``signoff run --only slack`` in a folder of its own then passed 42 of 42.
+72f9722 bounded the path to the mission mode's ``hclk`` period (2.5 ns)
+instead, and ``signoff run --only slack,sdc`` in a folder of its own
+passed ``slack``, 42 of 42, but failed ``sdc`` on the specification's
+longest maximum delay:
+
+.. code-block:: text
+
+   fail limits/shift: set_max_delay: 2.5 (at most 0.889)
+
+Two more versions failed.
+With the budget counted from the port's edge (7e593fb) the first attempt
+of the recording run ``record-1.5`` read -0.103 ns of shift hold at SS
+from ``hresetn`` into the ``hclk`` registers, and CI's early check at the
+same commit failed ``sdc`` on the port rule, which asks the fabric's
+budget in every mode:
+
+.. code-block:: text
+
+   fail input_delay/shift: hresetn: [0, 0] ns as written at SS (min at most 0, max at least 1.25)
+
+A zero budget from the registers' mean clock arrival (eab4e28) breaks the
+same rule; ``record-1.5``'s second attempt, at that commit, passed
+``slack`` (42 of 42) and was stopped before ``sdc``.
+6ac1583 keeps the 1.25 ns budget and holds ``hresetn`` high by case
+analysis while the chains shift: it acts only through D inputs, which no
+flop takes then, and the tester holds it.
+The early check on CI's placed database passes ``sdc`` (23 of 23),
+``constrained`` and ``exceptions`` with it, and ``slack-1.5``
+(``signoff run --only slack,sdc,constrained,exceptions`` on the final
+database, in a folder of its own) passed ``slack``, 42 of 42: +6.6 ps of
+setup at SS and +6.3 ps of hold at FF in the mission mode, +84.3 ps of
+setup at SS in the shift mode; it passed ``sdc`` (23 of 23),
+``constrained`` and ``exceptions`` too, and the excepted endpoints fell
+to 2,826.
+
+Not run
+-------
+
+No whole sign-off run has been made with 6ac1583's constraints, so
+release 1.5 is not signed off.
+``record`` needs a recording run (``signoff run --record``) on release
+1.5, which writes its figures to ``runs/signoff.csv`` and is itself a
+whole run; ``signoff/pending`` lists ``record`` until then.
+A clean ``make signoff`` of this commit, which synthesizes the repaired
+RTL and needs no ECO, has not been run either (about ten hours here).
 ``record`` failed on three figures against release 1.3's record: the
 setup slack (the shift path above), the wire length (935,046 um against
 914,970, over the tolerance of 18,300) and the excepted endpoints (5,940

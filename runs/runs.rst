@@ -94,6 +94,8 @@ Areas are standard cells without the macros.
    crossings-1.4-final  crossing check      --         --        --         --      --      --      RTL repair after release 1.3
    release-1.5-try (t)  ECO reroute         --         --        --         --      63      --      Return toggles and release 1.5
    release-1.5 (u)      ECO reroute         +6.6       0         +4.8       --      0       18,447  Return toggles and release 1.5
+   release-1.5 (v)      sign-off            -1,242     --        +6.3       --      0       18,691  Return toggles and release 1.5
+   slack-1.5            timing checks       +6.6       0         +6.3       --      --      --      Return toggles and release 1.5
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -215,6 +217,13 @@ database with the return-toggle repair made as an ECO in the ECO stage.
 63 violations through its second route in one session; ``release-1.5``
 (reroute at 9ac5440) routed every attempt in a session of its own, and
 its columns are the flow's own after the ECO stage.
+Row (v) is the whole sign-off run inside ``release-1.5``'s ``make
+signoff`` at 742b045, whose WNS is the shift mode's (+6.6 ps in the
+mission mode) and whose area counts every placed standard cell, as the
+sign-off does; ``slack-1.5`` is its timing checks alone with 6ac1583's
+shift constraints.
+The two stopped attempts of the recording run ``record-1.5`` (7e593fb and
+eab4e28) are not listed.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
