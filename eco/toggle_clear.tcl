@@ -2,7 +2,7 @@
 # Sourced by the flow's ECO stage (FLOW_ECO_PATCH) inside its repair round,
 # on a database synthesized before the repair. The toggle flops' old D logic
 # already gives 0 while end_reset is high, so the new next state is
-#   (old_d | (end_reset & q)) & ~(xreq_primed[1] & xreq_c)
+#   (old_d | (end_reset & q)) & ~((xreq_primed[1] | test_mode) & xreq_c)
 # built from nine cells beside the flops. toggle_clear_netlist.py makes the
 # same edit to the synthesized netlist.
 set block [ord::get_db_block]
@@ -45,14 +45,16 @@ proc eco_cell {master_name name location connections} {
 }
 
 # shared terms, as synthesized: _4100_ drives cross_rst_n (~end_reset) and
-# takes ~xreq_c on B
+# takes ~xreq_c on B; _5095_ drives ~test_mode
 set cross_rst_n [[eco_iterm u_cfg_regs/_4100_ Y] getNet]
 set xreq_c_n [[eco_iterm u_cfg_regs/_4100_ B] getNet]
+set test_mode_n [[eco_iterm u_cfg_regs/_5095_ Y] getNet]
 set primed_iterm [eco_iterm {u_cfg_regs/xreq_primed[1]$_SDFF_PN0_} QN]
 set primed_n [$primed_iterm getNet]
 set clear_n [eco_net u_cfg_regs/toggle_clear_n]
-eco_cell OR2x2_ASAP7_75t_R u_cfg_regs/toggle_clear_gate [[$primed_iterm getInst] getLocation] \
-  [list A $primed_n B $xreq_c_n Y $clear_n]
+# toggle_clear_n = (~xreq_primed[1] & ~test_mode) | ~xreq_c
+eco_cell AO21x2_ASAP7_75t_R u_cfg_regs/toggle_clear_gate [[$primed_iterm getInst] getLocation] \
+  [list A1 $primed_n A2 $test_mode_n B $xreq_c_n Y $clear_n]
 
 # each toggle flop
 set flops {

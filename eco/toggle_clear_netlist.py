@@ -20,6 +20,7 @@ FLOPS = [
 ]
 PRIMED = "\\xreq_primed[1]$_SDFF_PN0_"
 RESET_GATE = "_4100_"
+TEST_MODE_INVERTER = "_5095_"
 
 
 def instance_span(body, name):
@@ -54,13 +55,18 @@ def main():
     start, end = instance_span(body, RESET_GATE)
     cross_rst_n = pin_net(body[start:end], "Y")
     xreq_c_n = pin_net(body[start:end], "B")
+    start, end = instance_span(body, TEST_MODE_INVERTER)
+    if pin_net(body[start:end], "A") != "test_mode":
+        sys.exit(f"toggle_clear_netlist: {TEST_MODE_INVERTER} does not invert test_mode")
+    test_mode_n = pin_net(body[start:end], "Y")
     start, end = instance_span(body, PRIMED)
     primed_n = pin_net(body[start:end], "QN")
 
     wires = ["  wire toggle_clear_n;"]
     cells = [
-        "  OR2x2_ASAP7_75t_R toggle_clear_gate (",
-        f"    .A({primed_n}),",
+        "  AO21x2_ASAP7_75t_R toggle_clear_gate (",
+        f"    .A1({primed_n}),",
+        f"    .A2({test_mode_n}),",
         f"    .B({xreq_c_n}),",
         "    .Y(toggle_clear_n)",
         "  );",

@@ -133,8 +133,13 @@ module cfg_regs (
   // and are cleared only while the synchronizer, past its reset value, shows
   // the fabric end's request. The fabric end then holds its edge detectors
   // clear, and it releases them only after xdone, which follows the clear,
-  // so a change made by a reset is never taken as an event or a read.
-  assign toggle_clear = xreq_primed[1] & xreq_c;
+  // so a change made by a reset is never taken as an event or a read. In the
+  // test mode both ends take rst_n from the port, so the fabric end raises
+  // xreq at the first hclk edge of the reset and clears its detectors at the
+  // next; there the toggles are cleared from the second clk edge of the
+  // reset on, when the synchronizer shows its reset value, since xreq may
+  // fall again before xreq_primed is set.
+  assign toggle_clear = (xreq_primed[1] | test_mode) & xreq_c;
 
   always_ff @(posedge clk) begin
     xdone <= ~end_reset;
