@@ -471,6 +471,9 @@ Clock request
 
 In the test mode (``test_mode`` = 1) every synchronizer output is replaced
 by its reset port, so that scan controls reset.
+The fabric end then raises ``xreq`` at the first ``hclk`` edge of a lone
+``rst_n`` and clears its edge detectors at the second, and the main end
+clears its return toggles from the second ``clk`` edge of the reset on.
 
 Test and power
 ==============

@@ -82,7 +82,7 @@ reason = "status levels of the ready mark and of a waiting switch block, taken t
 scheme = "synchroniser"
 from = ["u_cfg_regs.read_toggle", "u_cfg_regs.error_toggle"]
 gated_by = ["u_ahb_if.u_xdone_sync.q", "u_ahb_if.xreq"]
-reason = "toggle events, detected by an edge after a two-flop synchronizer; the read toggle changes once per read, and only one read is outstanding; each error toggle changes at most once in four clk cycles (3.6 ns), more than one hclk period and the sampling window, with events merged meanwhile, so every change is sampled; a reset of the main end alone leaves the toggles as they are, and the main end clears them only while its synchronizer shows the fabric end's request, when the fabric side holds its synchronizers and edge detectors clear (xreq high, then the synchronized xdone low) until xdone rises, at least two clk cycles after the last clear, so no change made by a reset is taken as an event or a returned read"
+reason = "toggle events, detected by an edge after a two-flop synchronizer; the read toggle changes once per read, and only one read is outstanding; each error toggle changes at most once in four clk cycles (3.6 ns), more than one hclk period and the sampling window, with events merged meanwhile, so every change is sampled; a reset of the main end alone leaves the toggles as they are, and the main end clears them only while its synchronizer, past its reset value, shows the fabric end's request, which holds the fabric side's synchronizers and edge detectors clear from the next hclk edge; in the test mode both ends take rst_n from the port, the fabric end raises xreq at the first hclk edge of the reset and clears its synchronizers at the second, and the main end clears the toggles from the second clk edge of the reset, so a clear reaches at most a first stage that is then cleared; xdone rises at the clk edge after the last clear, and the fabric side releases its detectors only when the synchronized xdone rises two hclk edges later, so the toggles are settled at 0 before the first sample, and no change made by a reset is taken as an event or a returned read"
 
 [[crossing]]
 scheme = "synchroniser"
