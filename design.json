@@ -70,7 +70,7 @@
       "+test=short",
       "+test=random +seed=7",
       "+test=switch",
-      "+test=ahb",
+      "+test=ahb,scanflags",
       "+test=hreset,resets",
       "+test=mreset,pulse,flags",
       "+test=mismatch,breaks",

@@ -54,6 +54,7 @@ module return_race_tb;
   logic         event_len = 1'b0;
   logic         event_stream = 1'b0;
   logic         event_overlap = 1'b0;
+  logic         test_mode = 1'b0;
 
   assign hready = hreadyout;
 
@@ -109,7 +110,7 @@ module return_race_tb;
     .hclk                (hclk),
     .hresetn             (hresetn),
     .main_arst_n         (rst_n),
-    .test_mode           (1'b0),
+    .test_mode           (test_mode),
     .scan_en             (1'b0),
     .hsel                (hsel),
     .haddr               (haddr),
@@ -150,7 +151,7 @@ module return_race_tb;
   reset_sync #(.SYNC_STAGES(2)) u_main_reset (
     .clk       (clk),
     .arst_n    (rst_n),
-    .test_mode (1'b0),
+    .test_mode (test_mode),
     .rst_n_out (main_rst_n)
   );
 
@@ -160,7 +161,7 @@ module return_race_tb;
     .rst_n            (main_rst_n),
     .hresetn          (hresetn),
     .config_keep_n    (config_keep_n),
-    .test_mode        (1'b0),
+    .test_mode        (test_mode),
     .scan_en          (1'b0),
     .xreq             (xreq),
     .xdone            (xdone),
@@ -233,9 +234,11 @@ module return_race_tb;
   // register access
   localparam logic [15:0] STATUS_ADDR = 16'h0004;
   localparam logic [15:0] CLEAR_ADDR = 16'h0008;
+  localparam logic [15:0] SET_LENGTH_ADDR = 16'h0010;
   localparam logic [15:0] LENGTH0_ADDR = 16'h0100;
   localparam logic [15:0] SHIFT0_ADDR = 16'h0140;
-  localparam logic [31:0] LENGTH0_VALUE = 32'h0003_0010;
+  localparam logic [31:0] LENGTH0_VALUE = 32'h0003_0154;
+  localparam logic [31:0] SET_LENGTH_VALUE = 32'h0000_0005;
   localparam logic [31:0] SHIFT0_VALUE = 32'h1234_5678;
   localparam int MAIN_READY = 4;
 
@@ -324,6 +327,10 @@ module return_race_tb;
     return $sformatf("%.1f", skew);
   endfunction
 
+  function automatic string mode_text();
+    return test_mode ? "test mode" : "mission mode";
+  endfunction
+
   task automatic set_skew(input realtime skew);
     xdone_lag = skew > 0.0 ? skew : 0.0;
     toggle_lag = skew < 0.0 ? -skew : 0.0;
@@ -375,8 +382,8 @@ module return_race_tb;
       data_ends++;
     end else begin
       read_failures++;
-      $display("skew %s ns  clk offset %0.3f ns  fall %0.3f ns  read executed %0d times: OKAY %h, LENGTH[0] holds %h  FAIL",
-               skew_text(skew), clk_offset, fall, reads_executed, rdata, LENGTH0_VALUE);
+      $display("%s, skew %s ns  clk offset %0.3f ns  fall %0.3f ns  read executed %0d times: OKAY %h, LENGTH[0] holds %h  FAIL",
+               mode_text(), skew_text(skew), clk_offset, fall, reads_executed, rdata, LENGTH0_VALUE);
     end
 
     wait_reset_seen();
@@ -387,18 +394,25 @@ module return_race_tb;
   // flag trials
   int flag_trials = 0;
   int flag_failures = 0;
+  int armed_trials = 0;
 
   task automatic flag_trial(input realtime skew, input realtime clk_offset, input realtime fall,
-                            input realtime hold);
+                            input realtime hold, input logic [2:0] twice);
     logic [31:0] status;
+    logic [2:0] armed;
     int cycles;
 
-    // one event of each flag
+    // one event of each flag, a second one of the flags in twice
     @(posedge clk);
     #0.1;
     event_len = 1'b1;
     event_stream = 1'b1;
     event_overlap = 1'b1;
+    if (twice != 3'b000) begin
+      @(posedge clk);
+      #0.1;
+      {event_overlap, event_stream, event_len} = twice;
+    end
     @(posedge clk);
     #0.1;
     event_len = 1'b0;
@@ -413,6 +427,12 @@ module return_race_tb;
       end
     end
 
+    // the second change of a toggle comes at the end of its hold and must
+    // cross before the CLEAR
+    if (twice != 3'b000) begin
+      repeat (8) @(posedge hclk);
+    end
+
     write_ok(CLEAR_ADDR, 32'h0000_0700);
     read_status(status);
     if (status[10:8] != 3'b000 || status_error !== 3'b000) begin
@@ -422,6 +442,7 @@ module return_race_tb;
     phase_clk(clk_offset);
     @(posedge hclk);
     #(fall);
+    armed = u_cfg_regs.error_toggle;
     rst_n = 1'b0;
     #(hold);
     rst_n = 1'b1;
@@ -432,10 +453,115 @@ module return_race_tb;
     read_status(status);
 
     flag_trials++;
+    if (armed != 3'b000) begin
+      armed_trials++;
+    end
     if (status[10:8] != 3'b000 || status_error !== 3'b000) begin
       flag_failures++;
-      $display("skew %s ns  clk offset %0.3f ns  fall %0.3f ns  hold %0.1f ns  flags %b, status_error %b  FAIL",
-               skew_text(skew), clk_offset, fall, hold, status[10:8], status_error);
+      $display("%s, skew %s ns  clk offset %0.3f ns  fall %0.3f ns  hold %0.1f ns  toggles %b at the fall  flags %b, status_error %b  FAIL",
+               mode_text(), skew_text(skew), clk_offset, fall, hold, armed, status[10:8], status_error);
+    end
+    write_ok(CLEAR_ADDR, 32'h0000_0720);
+  endtask
+
+  // retried reads
+  int retry_trials = 0;
+  int retry_failures = 0;
+  int retry_errors = 0;
+  int retry_data = 0;
+  int retry_others = 0;
+
+  task automatic expect_set_length();
+    logic resp;
+    logic [31:0] rdata;
+    transfer(SET_LENGTH_ADDR, 1'b0, 32'd0, resp, rdata);
+    if (resp || rdata != SET_LENGTH_VALUE) begin
+      $fatal(1, "return_race_tb: SET_LENGTH read %s %h at %0.3f ns", resp ? "ERROR" : "OKAY", rdata, $realtime);
+    end
+  endtask
+
+  // Reads of LENGTH[0] follow one another from the fall of rst_n on, each
+  // address phase driven through the last cycle of the data phase before it.
+  // The first one is taken at the hclk edge lag + 1 after the fall, so that
+  // the three-cycle rhythm of the refused reads meets the return of
+  // main_ready in each of its phases. They stop once three have ended with
+  // OKAY after the rise, or at 100.
+  task automatic retry_trial(input realtime skew, input realtime clk_offset, input realtime fall,
+                             input realtime hold, input int lag);
+    bit rose = 1'b0;
+    int reads = 0;
+    int errors = 0;
+    int late = 0;
+    int cycles;
+
+    // an odd number of reads since the last handshake, the last of SET_LENGTH
+    expect_set_length();
+    if (u_cfg_regs.read_toggle !== 1'b1) begin
+      expect_set_length();
+    end
+    if (u_cfg_regs.read_toggle !== 1'b1) begin
+      $fatal(1, "return_race_tb: read toggle %b after two reads at %0.3f ns", u_cfg_regs.read_toggle, $realtime);
+    end
+
+    phase_clk(clk_offset);
+    @(posedge hclk);
+    fork
+      begin
+        #(fall);
+        rst_n = 1'b0;
+        #(hold);
+        rst_n = 1'b1;
+        rose = 1'b1;
+      end
+      begin
+        repeat (lag) @(posedge hclk);
+        #0.1;
+        hsel = 1'b1;
+        htrans = 2'b10;
+        haddr = LENGTH0_ADDR;
+        hwrite = 1'b0;
+        forever begin
+          @(posedge hclk);
+          #0.1;
+          cycles = 0;
+          while (!hreadyout) begin
+            @(posedge hclk);
+            #0.1;
+            cycles++;
+            if (cycles > 200) begin
+              $fatal(1, "return_race_tb: retried read timed out at %0.3f ns", $realtime);
+            end
+          end
+          reads++;
+          if (hresp) begin
+            errors++;
+          end else if (hrdata == LENGTH0_VALUE) begin
+            retry_data++;
+            if (rose) begin
+              late++;
+            end
+          end else begin
+            retry_others++;
+            retry_failures++;
+            $display("%s, skew %s ns  clk offset %0.3f ns  fall %0.3f ns  hold %0.1f ns  lag %0d  read %0d: OKAY %h, LENGTH[0] holds %h  FAIL",
+                     mode_text(), skew_text(skew), clk_offset, fall, hold, lag, reads, hrdata, LENGTH0_VALUE);
+          end
+          if (late == 3 || reads == 100) begin
+            hsel = 1'b0;
+            htrans = 2'b00;
+            break;
+          end
+        end
+      end
+    join
+    @(posedge hclk);
+
+    retry_trials++;
+    retry_errors += errors;
+    if (errors == 0 || late < 3) begin
+      retry_failures++;
+      $display("%s, skew %s ns  clk offset %0.3f ns  fall %0.3f ns  hold %0.1f ns  lag %0d  %0d reads, %0d ERROR, %0d OKAY after the rise  FAIL",
+               mode_text(), skew_text(skew), clk_offset, fall, hold, lag, reads, errors, late);
     end
     write_ok(CLEAR_ADDR, 32'h0000_0720);
   endtask
@@ -449,6 +575,9 @@ module return_race_tb;
   localparam int FALLS = 24;
   localparam int FLAG_FALLS = 24;
   localparam int MIN_PENDING = 24;
+  localparam int LONG_FALLS = 40;
+  localparam int RETRY_FALLS = 40;
+  realtime long_holds [2] = '{12.0, 20.0};
 
   initial begin
     logic [31:0] status;
@@ -457,6 +586,8 @@ module return_race_tb;
     int pending;
     int errors;
     int data;
+    int armed;
+    int others;
     realtime clk_offset;
 
     repeat (4) @(posedge hclk);
@@ -466,6 +597,7 @@ module return_race_tb;
     wait_main_ready(status);
     write_ok(LENGTH0_ADDR, LENGTH0_VALUE);
     write_ok(SHIFT0_ADDR, SHIFT0_VALUE);
+    write_ok(SET_LENGTH_ADDR, SET_LENGTH_VALUE);
 
     foreach (skews[index]) begin
       set_skew(skews[index]);
@@ -493,23 +625,69 @@ module return_race_tb;
       failures = flag_failures;
       for (int step = 0; step < FLAG_FALLS; step++) begin
         clk_offset = ((step * 3) % CLK_OFFSETS + 0.5) * 2.0 * CLK_HALF / CLK_OFFSETS;
-        flag_trial(skews[index], clk_offset, (step + 0.5) * HCLK_PERIOD / FLAG_FALLS, 2.0 + 2.0 * (step % 5));
+        flag_trial(skews[index], clk_offset, (step + 0.5) * HCLK_PERIOD / FLAG_FALLS, 2.0 + 2.0 * (step % 5), 3'b000);
       end
       $display("flags, skew %s ns: %0d trials, %0d with a flag set by rst_n", skew_text(skews[index]),
                flag_trials - trials, flag_failures - failures);
+
+      // long resets, in the test mode and then in the mission mode
+      // test_mode changes only between trials, with both ends out of reset.
+      for (int mode = 1; mode >= 0; mode--) begin
+        @(posedge hclk);
+        #0.1;
+        test_mode = mode[0];
+
+        trials = flag_trials;
+        failures = flag_failures;
+        armed = armed_trials;
+        foreach (long_holds[hold]) begin
+          for (int step = 0; step < LONG_FALLS; step++) begin
+            clk_offset = ((step * 3) % CLK_OFFSETS + 0.5) * 2.0 * CLK_HALF / CLK_OFFSETS;
+            flag_trial(skews[index], clk_offset, (step + 0.5) * HCLK_PERIOD / LONG_FALLS, long_holds[hold],
+                       step % 2 == 0 ? 3'b010 : 3'b101);
+          end
+        end
+        $display("flags 12 and 20 ns, %s, skew %s ns: %0d trials, %0d with a toggle at 1 as rst_n fell, %0d with a flag set by rst_n",
+                 mode_text(), skew_text(skews[index]), flag_trials - trials, armed_trials - armed, flag_failures - failures);
+        if (armed_trials - armed < (flag_trials - trials) / 2) begin
+          flag_failures++;
+          $display("flags 12 and 20 ns, %s, skew %s ns: fewer than half the trials had a toggle at 1 as rst_n fell",
+                   mode_text(), skew_text(skews[index]));
+        end
+
+        trials = retry_trials;
+        failures = retry_failures;
+        errors = retry_errors;
+        data = retry_data;
+        others = retry_others;
+        for (int lag = 0; lag < 3; lag++) begin
+          for (int step = 0; step < RETRY_FALLS; step++) begin
+            clk_offset = ((step * 3) % CLK_OFFSETS + 0.5) * 2.0 * CLK_HALF / CLK_OFFSETS;
+            retry_trial(skews[index], clk_offset, (step + 0.5) * HCLK_PERIOD / RETRY_FALLS, 20.0, lag);
+          end
+        end
+        $display("retries, %s, skew %s ns: %0d trials, %0d ERROR, %0d OKAY with LENGTH[0], %0d OKAY with other data, %0d failures",
+                 mode_text(), skew_text(skews[index]), retry_trials - trials, retry_errors - errors, retry_data - data,
+                 retry_others - others, retry_failures - failures);
+      end
+
+      // the read trials of the next skew start with the read toggle at 0
+      if (u_cfg_regs.read_toggle) begin
+        expect_set_length();
+      end
     end
 
-    if (read_failures != 0 || flag_failures != 0 || skew_errors != 0) begin
-      $display("return_race_tb FAILED: %0d read failures in %0d trials, %0d flag failures in %0d trials, %0d skew errors",
-               read_failures, read_trials, flag_failures, flag_trials, skew_errors);
+    if (read_failures != 0 || flag_failures != 0 || retry_failures != 0 || skew_errors != 0) begin
+      $display("return_race_tb FAILED: %0d read failures in %0d trials, %0d flag failures in %0d trials, %0d retry failures in %0d trials, %0d skew errors",
+               read_failures, read_trials, flag_failures, flag_trials, retry_failures, retry_trials, skew_errors);
       $fatal(1, "return_race_tb FAILED");
     end
-    $display("return_race_tb PASSED: %0d read trials, %0d flag trials", read_trials, flag_trials);
+    $display("return_race_tb PASSED: %0d read trials, %0d flag trials, %0d retry trials", read_trials, flag_trials, retry_trials);
     $finish;
   end
 
   initial begin
-    #2ms;
+    #10ms;
     $fatal(1, "return_race_tb timed out");
   end
 

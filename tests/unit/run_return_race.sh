@@ -25,7 +25,7 @@ verilator --binary --timing --timescale 1ns/1ps -j "$JOBS" -Wno-fatal -Wno-lint 
 log="$BUILD_DIR/return_race_tb.log"
 status=0
 timeout 300 "$BUILD_DIR/obj/return_race_tb" > "$log" 2>&1 || status=$?
-grep -E "^reads|^flags|^skew|^xdone view|^toggle view|^return_race_tb|^%Error|%Fatal" "$log" || true
+grep -E "^reads|^flags|^retries|^test mode|^mission mode|^skew|^xdone view|^toggle view|^return_race_tb|^%Error|%Fatal" "$log" || true
 if [ $status -ne 0 ] || ! grep -q "return_race_tb PASSED" "$log"; then
   echo "return_race_tb: FAILED (exit status $status), see $log"
   exit 1
