@@ -21,8 +21,9 @@ They are cleared only while the main end's ``xreq`` synchronizer, past its
 reset value, shows the fabric end's request (``xreq_primed[1] & xreq_c``).
 At that time the fabric end already holds its toggle synchronizers and
 edge detectors clear, since ``main_ready`` fell with ``xreq``, and it
-releases them only after the synchronized ``xdone`` rises, which follows
-the last clear by at least two ``clk`` cycles.
+releases them only when the synchronized ``xdone`` rises, two ``hclk``
+edges after ``xdone``, which rises at the ``clk`` edge after the last
+clear.
 A change made by a reset therefore never reaches an unmasked edge
 detector, whatever the skew between the two synchronizers, and no
 timing between the two clocks is relied on.
