@@ -21,11 +21,11 @@ In the shift mode both clocks run at 100 MHz from their own ports.
 
 The insertion delays below are from the port to every flip-flop and
 macro clock pin of the routed slice, extracted with OpenRCX (``make
-clock-report`` on the final database of run ``release-1.5``, release
-1.5).
+clock-report`` on the final database of run ``release-1.6``, release
+1.6).
 The top balances its spine to them.
 
-.. table:: Clock arrivals at the slice's sinks (ps, release-1.5)
+.. table:: Clock arrivals at the slice's sinks (ps, release-1.6)
 
    ======  ======  ========  ======  ======
    clock   corner  earliest  latest  skew
@@ -190,7 +190,7 @@ The flops' scan output is the inverting ``QN`` of ``SDFHx*``, so a chain
 inverts at every flop; ``make scan-shift`` shifts a pattern through every
 chain of the final netlist and checks it at the outputs.
 
-.. table:: Scan chains (stitched database of ``release-1.5``)
+.. table:: Scan chains (stitched database of ``release-1.6``)
 
    =====  =====  ======  ===============  =================
    chain  clock  length  input            output
@@ -206,7 +206,7 @@ chain of the final netlist and checks it at the outputs.
    =====  =====  ======  ===============  =================
 
 The stitch stage removes the flip-flops that feed nothing (214 in
-``release-1.5``, with 1,386 cells of logic that fed only them) before it
+``release-1.6``, with 1,386 cells of logic that fed only them) before it
 builds the chains.
 
 Routing over and around the slice
@@ -233,11 +233,11 @@ at points 50 um apart along every strap of that rail.
 The slice's static drop is held to 3% per rail with that feed; the top's
 own drop adds to it.
 With that feed the sign-off's static analysis read 2.71% on VDD and
-2.07% on VSS (run ``release-1.5``), with the power of the sustained
+2.07% on VSS (run ``release-1.6``), with the power of the sustained
 workload at TT, 124.9 mW, in which the banks and stores count 1.5 mW and
 2.5 mW each, since their views carry no power.
 
-.. table:: Threshold-voltage mix and leakage (make leakage, release-1.5)
+.. table:: Threshold-voltage mix and leakage (make leakage, release-1.6)
 
    =======  ========  =======  ==========  =======  ===========  ===========  ===========
    flavour  cells     cells    area (um2)  area     leakage SS   leakage TT   leakage FF

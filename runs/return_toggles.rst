@@ -224,3 +224,6 @@ setup slack (the shift path above), the wire length (935,046 um against
 914,970, over the tolerance of 18,300) and the excepted endpoints (5,940
 against 5,908; which of the repaired RTL's endpoints came under the
 exceptions was not looked into).
+Release 1.6 (run record "Test-mode toggle clear and release 1.6") takes
+release 1.5's place, and no recording or whole run was made on release
+1.5 with 6ac1583's constraints.

@@ -96,6 +96,10 @@ Areas are standard cells without the macros.
    release-1.5 (u)      ECO reroute         +6.6       0         +4.8       --      0       18,447  Return toggles and release 1.5
    release-1.5 (v)      sign-off            -1,242     --        +6.3       --      0       18,691  Return toggles and release 1.5
    slack-1.5            timing checks       +6.6       0         +6.3       --      --      --      Return toggles and release 1.5
+   release-1.6 (w)      ECO reroute         +6.6       0         +4.8       --      0       18,447  Test-mode toggle clear and release 1.6
+   record-1.6 (x)       sign-off            +6.6       0         +6.3       --      0       18,691  Test-mode toggle clear and release 1.6
+   release-1.6 (x)      sign-off            +6.6       0         +6.3       --      0       18,691  Test-mode toggle clear and release 1.6
+   clean-1.6 (y)        scan flops           --         --        --         --      --      --      Test-mode toggle clear and release 1.6
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -224,6 +228,16 @@ sign-off does; ``slack-1.5`` is its timing checks alone with 6ac1583's
 shift constraints.
 The two stopped attempts of the recording run ``record-1.5`` (7e593fb and
 eab4e28) are not listed.
+Run (w) ``release-1.6`` continued a copy of ``release-1.4``'s build
+folder from its routed database with both return-toggle repairs made as
+an ECO in the ECO stage (``eco/toggle_clear.sh gds`` at 4b7a9a1); its
+columns are the flow's own after the ECO stage.
+Rows (x) are whole sign-off runs on its final database: the recording
+run ``record-1.6`` at 43a8ef6, and the whole run inside ``make signoff``
+at dcb3b2e; their area counts every placed standard cell.
+Run (y) ``clean-1.6`` is ``make signoff FLOW_THREADS=12`` from a clean
+checkout of dcb3b2e with an empty build folder; it was stopped when the
+session ended, and the stage column gives the last stage it finished.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.
