@@ -99,7 +99,7 @@ Areas are standard cells without the macros.
    release-1.6 (w)      ECO reroute         +6.6       0         +4.8       --      0       18,447  Test-mode toggle clear and release 1.6
    record-1.6 (x)       sign-off            +6.6       0         +6.3       --      0       18,691  Test-mode toggle clear and release 1.6
    release-1.6 (x)      sign-off            +6.6       0         +6.3       --      0       18,691  Test-mode toggle clear and release 1.6
-   clean-1.6 (y)        scan flops           --         --        --         --      --      --      Test-mode toggle clear and release 1.6
+   clean-1.6 (y)        scan flops          --         --        --         --      --      --      Test-mode toggle clear and release 1.6
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
