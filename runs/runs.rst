@@ -99,7 +99,7 @@ Areas are standard cells without the macros.
    release-1.6 (w)      ECO reroute         +6.6       0         +4.8       --      0       18,447  Test-mode toggle clear and release 1.6
    record-1.6 (x)       sign-off            +6.6       0         +6.3       --      0       18,691  Test-mode toggle clear and release 1.6
    release-1.6 (x)      sign-off            +6.6       0         +6.3       --      0       18,691  Test-mode toggle clear and release 1.6
-   clean-1.6 (y)        scan flops          --         --        --         --      --      --      Test-mode toggle clear and release 1.6
+   clean-1.6 (y)        clock tree          +20.1      0         +10.0      --      --      18,439  Test-mode toggle clear and release 1.6
    ===================  ==================  =========  ========  =========  ======  ======  ======  ==========================================
 
 The letters mark runs that ended early or were judged apart:
@@ -236,8 +236,11 @@ Rows (x) are whole sign-off runs on its final database: the recording
 run ``record-1.6`` at 43a8ef6, and the whole run inside ``make signoff``
 at dcb3b2e; their area counts every placed standard cell.
 Run (y) ``clean-1.6`` is ``make signoff FLOW_THREADS=12`` from a clean
-checkout of dcb3b2e with an empty build folder; it was stopped when the
-session ended, and the stage column gives the last stage it finished.
+checkout of dcb3b2e with an empty build folder, stopped at 19:16 after
+the clock stage (synthesis 10 min, floorplan, grid and scan flops 16 min,
+placement 1 h 51 min, stitching 5 min, clock tree 12 min), as global
+routing began; its columns are the flow's own after the clock stage, and
+make resumes it from that stage's database.
 The record column gives the title of the run record.
 The ``ir-*`` runs are the sign-off's IR check alone on ``flow-full``'s
 final database, with its own grid and with the grid rebuilt.

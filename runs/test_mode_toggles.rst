@@ -174,7 +174,8 @@ Release 1.6 was made in a build folder carried on from ``release-1.4``,
 not rebuilt.
 A ``make signoff`` from a clean checkout with an empty build folder,
 which synthesizes the repaired RTL and needs no ECO, takes about ten
-hours here; ``clean-1.6`` was started at dcb3b2e and had not ended when
-this record was written.
+hours here; ``clean-1.6`` was started at dcb3b2e and stopped after the
+clock stage (setup +20.1 ps at SS, hold +10.0 ps at FF, 132,327 cells,
+the flow's own figures), so no sign-off run has judged its layout.
 The earlier ``cfg_regs`` was judged only by the RTL benches above, not at
 gate level.
